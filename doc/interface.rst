@@ -1,0 +1,555 @@
+Interface
+=========
+
+This chapter gives everything that can be seen at the ports and registers of
+``caracara_nmci`` and of its partition ``nmci_partition``. It is written so that
+a testbench and a reference model can be built from it alone. Cycle numbers
+count rising edges of ``ck``; "cycle n" is the clock period that starts at edge n,
+and a value "registered at the end of cycle n" is visible in cycle n+1.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``ck``
+     - in
+     - 1
+     - south
+     - Command clock, 1.1 GHz (909 ps). Every port below except the AHB and
+       ``hclk`` group is timed on it.
+   * - ``rst_n``
+     - in
+     - 1
+     - east
+     - Reset of the ``ck`` domain, active low, asynchronous to ``ck``.
+   * - ``host_cmd``
+     - in
+     - 576
+     - south
+     - Host commands from the PHY, 36 bits per channel per cycle.
+   * - ``tsv_cmd``
+     - out
+     - 576
+     - north
+     - Commands to the TSV field, same format.
+   * - ``link_valid``
+     - in
+     - 4
+     - west
+     - One per compute-unit link.
+   * - ``link_uop``
+     - in
+     - 512
+     - west
+     - Link k carries ``link_uop[128k+127:128k]``.
+   * - ``link_ready``
+     - out
+     - 4
+     - west
+     - Registered, depends on ingress space only.
+   * - ``hclk``
+     - in
+     - 1
+     - east
+     - AHB-Lite clock, 250 MHz, asynchronous to ``ck``.
+   * - ``hresetn``
+     - in
+     - 1
+     - east
+     - Reset of the ``hclk`` domain, active low, asynchronous.
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - east
+     - AHB-Lite slave inputs.
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - east
+     - AHB-Lite slave outputs.
+   * - ``scan_en``
+     - in
+     - 1
+     - east
+     - Scan shift enable. Low in functional mode.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - east
+     - Scan chains. ``scan_out`` is driven low until the chains are stitched
+       in the layout.
+
+Command slots
+-------------
+
+Channel c (0 to 15) occupies bits ``36c+35`` to ``36c`` of ``host_cmd`` and
+``tsv_cmd``. Within the channel, bits 19:0 are the row slot and bits 35:20 are
+the column slot. A slot of all zeros is empty. Channel c is served by partition
+``c / 4``; its two pseudo-channels have the global numbers ``2c`` and ``2c+1``.
+
+Row slot (20 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:17
+     - Opcode: 0 empty, 1 ``ACT`` first half, 2 ``ACT`` second half, 3 ``PRE``
+       (one bank), 4 ``PREA`` (all banks), 5 ``REFPB`` (one bank), 6 ``REFAB``
+       (all banks), 7 ``MISC`` (power-down, self-refresh, mode register)
+   * - 16
+     - Pseudo-channel within the channel
+   * - 15:12
+     - Bank: bank group in 15:14, bank in group in 13:12
+   * - 11:0
+     - ``ACT`` first half: row[11:0]. ``ACT`` second half: row[15:12] in 3:0,
+       rest zero. ``MISC``: host payload. Otherwise zero.
+
+An ``ACT`` is two row slots in consecutive cycles, first half then second half,
+with the same pseudo-channel and bank. Its issue cycle is the first half. Every
+spacing that starts at an ``ACT`` counts from its second half; every spacing
+that ends at an ``ACT`` counts to its first half.
+
+Column slot (16 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:13
+     - Opcode: 0 empty, 1 ``RD``, 2 ``WR``, 3 ``RDA``, 4 ``WRA``, 5 to 7
+       reserved
+   * - 12
+     - Pseudo-channel within the channel
+   * - 11:8
+     - Bank
+   * - 7:6
+     - Zero
+   * - 5:0
+     - Column
+
+The block never checks that host commands are well formed. ``RDA`` and
+``WRA`` are tracked as ``RD`` and ``WR``; reserved column opcodes and ``MISC``
+pass through and only count for the host contract. Micro-op commands use
+``ACT``, ``PRE``, ``REFPB``, ``RD`` and ``WR`` only.
+
+Micro-op link word
+------------------
+
+A transfer happens in each cycle in which ``link_valid[k]`` and
+``link_ready[k]`` are both high. Each transfer is one micro-op.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - Global pseudo-channel (0 to 31). Partition is bits 4:3, channel is
+       bits 4:1.
+   * - 5
+     - 1 for a write, 0 for a read
+   * - 9:6
+     - Bank (bank group in 9:8)
+   * - 25:10
+     - Row
+   * - 31:26
+     - Column
+   * - 127:32
+     - Reserved, must be zero
+
+A word with a nonzero reserved bit is malformed. It is accepted, then dropped
+at the crossbar and counted in ``LINK_ERRORS``.
+
+Host contract
+-------------
+
+Banks belong to the host until software lends them. The interleaver owns a bank
+from the cycle its ``LEND`` bit takes effect until ``LEND_IDLE`` for that bank
+rises again. A pseudo-channel with at least one owned bank is *shared*. The host
+must keep these rules:
+
+1. No ``ACT``, ``PRE``, ``REFPB``, ``RD``, ``WR``, ``RDA``, ``WRA`` or reserved
+   column command to an owned bank.
+2. No ``PREA``, ``REFAB`` or ``MISC`` to a shared pseudo-channel.
+3. At most ``4 - UOP_FAW_SHARE`` ``ACT`` commands in any ``tFAW`` cycles on a
+   shared pseudo-channel. The interleaver issues at most ``UOP_FAW_SHARE``.
+4. On a shared pseudo-channel, a gap of at least ``2*tRREFD + 2`` cycles with no
+   host ``ACT`` or ``REFPB`` at least once in every ``REFI`` cycles, so that the
+   interleaver can refresh the owned banks.
+5. Every spacing rule of the DRAM between its own commands and the micro-op
+   commands it sees on ``tsv_cmd``. The interleaver keeps every rule from a
+   micro-op command to a later host command.
+6. After a reset of the ``ck`` domain, every bank is the host's again. Before
+   it commands a bank that was owned, the host waits the longest of its
+   programmed ``tRC``, ``tRFC`` and ``tWR`` after the reset began, then sends
+   ``PRE`` and ``REFPB`` to that bank.
+
+Rules 1 and 2 are checked for each host command in the cycle it is sampled,
+against the ownership in force in that cycle. Rule 3 is checked as each host
+``ACT`` leaves on ``tsv_cmd``. A broken rule sets ``CONTRACT_ERROR`` of the
+pseudo-channel. The command still passes unchanged. Rule 4 is not checked
+directly: a refresh that is owed too long sets ``REFRESH_OVERDUE`` instead.
+
+Software sequence
+-----------------
+
+To lend banks, stop the host from using them, write ``LEND``, and start the
+compute units. The interleaver first precharges and refreshes each newly lent
+bank (the lend-start sequence) before any micro-op reaches it.
+
+To reclaim banks, stop the compute units from posting micro-ops to them, clear
+their ``LEND`` bits, and poll ``LEND_IDLE``. When it reads 1 for a bank, the
+bank is precharged, refreshed, every timing has expired, and every micro-op for
+it that a link accepted before the clear has been dropped. Then tell the host.
+
+Flow control and ordering
+-------------------------
+
+``link_ready[k]`` is high in cycle n when fewer than 64 words of link k were
+held in the ingress at the end of cycle n-1. A word is held from its transfer
+until the crossbar takes or drops it.
+
+A pseudo-channel whose queue is full holds back every link whose oldest word is
+for it. This is the intended flow control: links are served in order, and the
+crossbar does not look past a blocked word. Micro-ops for a pseudo-channel that
+is disabled or in contract error are dropped and counted at the crossbar, so
+they never hold back a link.
+
+The outcome wherever requests meet on one resource:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Micro-ops on one link
+     - Taken by the crossbar in link order.
+   * - Words from several links for one pseudo-channel in one cycle
+     - Taken in rotating link order while credits last; the order between
+       links is free. Those taken in one cycle enter the partition in lane
+       (link) order.
+   * - Micro-ops for one bank
+     - Issued in the order they entered the partition. Micro-ops for
+       different banks of one pseudo-channel are issued in any order.
+   * - Host command and micro-op command on one slot
+     - The host command always passes. A micro-op command only fills an
+       empty slot.
+   * - Both pseudo-channels of a channel want the same slot
+     - A maintenance command (lend-start, reclaim, refresh) goes first;
+       otherwise the channel's priority bit decides, and it flips each time
+       it decides.
+   * - Maintenance and micro-op on one pseudo-channel
+     - Maintenance goes first, and no micro-op ``ACT`` is issued on the
+       pseudo-channel while maintenance is pending.
+   * - Activate tokens
+     - Round-robin over the 32 pseudo-channels, one grant per cycle.
+   * - Register write and a hardware event on one counter or status bit
+     - A new error sets its status bit even in the cycle it is cleared. A
+       counter write clears the counter, and events in that cycle are lost.
+   * - ``LEND`` set again while its bank is still being reclaimed
+     - The reclaim finishes, ``LEND_IDLE`` does not rise, and the lend-start
+       sequence follows.
+
+Register map
+------------
+
+AHB-Lite, 32-bit words, little endian. Only single word transfers (``HSIZE`` =
+2, word-aligned address) are accepted. Any other size, an address that maps no
+register, a write to a read-only register, a write value that the register
+rejects, and every transfer while the ``ck`` domain is in reset get the two-cycle
+ERROR response; the register is then unchanged. ``HBURST``, ``HPROT`` and
+``HMASTLOCK`` are not connected. Burst types other than single are therefore
+treated as a series of single transfers.
+
+Address regions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Region
+   * - 0x000 to 0x1FF
+     - Top registers
+   * - 0x200 to 0x3FF
+     - Timing registers. A write goes to all four partitions; a read returns
+       partition 0's copy.
+   * - 0x400 + 0x200·P
+     - Partition P (0 to 3). Pseudo-channel l of the partition (0 to 7, global
+       number 8P + l) at offset 0x40·l.
+
+Top registers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E4D4349
+     - Block identifier.
+   * - 0x004
+     - ``BUDGET``
+     - RW
+     - 0x0000_2010
+     - 5:0 ``TOKENS``, activate tokens per period (0 to 63). 15:8 ``PERIOD``
+       in cycles (1 to 255; 0 is rejected).
+   * - 0x010
+     - ``LINK_ERRORS``
+     - RO, write clears
+     - 0
+     - Malformed words dropped, one 8-bit saturating count per link, link k in
+       bits 8k+7:8k.
+   * - 0x080 + 4·p
+     - ``XBAR_DROPPED[p]``
+     - RO, write clears
+     - 0
+     - 15:0 micro-ops for pseudo-channel p dropped at the crossbar because it
+       was disabled or in error, saturating.
+
+Timing registers (in ``ck`` cycles)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Offset
+     - Name
+     - Reset
+     - Fields (reset value)
+   * - 0x200
+     - ``ROW_TIMING``
+     - 0x0624_1010
+     - 5:0 ``tRCD`` (16), 13:8 ``tRP`` (16), 21:16 ``tRAS`` (36), 29:24
+       ``tRTP`` (6)
+   * - 0x204
+     - ``ROW_TIMING2``
+     - 0x00DC_1634
+     - 6:0 ``tRC`` (52), 13:8 ``tWR``, write command to ``PRE`` (22), 23:16
+       ``tRFC``, per-bank refresh to ``ACT`` (220)
+   * - 0x208
+     - ``SPACING``
+     - 0x8C86_4242
+     - 3:0 ``tRRDS`` (2), 7:4 ``tRRDL`` (4), 11:8 ``tCCDS`` (2), 15:12
+       ``tCCDL`` (4), 19:16 ``tRTW`` (6), 23:20 ``tWTRS`` (8), 27:24
+       ``tWTRL`` (12), 31:28 ``tRREFD`` (8)
+   * - 0x20C
+     - ``FAW_REFRESH``
+     - 0x0100_0112
+     - 5:0 ``tFAW`` (18), 9:8 ``UOP_FAW_SHARE`` (1), 31:16 ``REFI`` (256)
+
+Every field is at least 1, except ``UOP_FAW_SHARE``, which may be 0. A write to
+``SPACING`` is rejected when ``tRRDS``, ``tRRDL``, ``tCCDS``, ``tRTW``, ``tWTRS``
+or ``tRREFD`` is 0 or above 9, or ``tCCDL`` or ``tWTRL`` is 0. The limit of 9 is
+the legality horizon (see the specification, section Legality). ``tCCDL`` and
+``tWTRL`` may reach 15: while ``tCCDL`` is above 9, a micro-op ``RD`` or ``WR``
+is issued only where all four banks of its bank group are lent, and while
+``tWTRL`` is above 9 the same holds for a micro-op ``WR``. A write to the other
+timing registers is rejected when a field is 0 (``UOP_FAW_SHARE`` aside).
+
+Pseudo-channel registers (offset within the pseudo-channel's 0x40 block)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``LEND``
+     - RW
+     - 0
+     - 15:0, one bit per bank. 1 lends the bank to the interleaver.
+   * - 0x04
+     - ``LEND_IDLE``
+     - RO
+     - 0xFFFF
+     - 15:0, one bit per bank. 1 when the bank is the host's and fully
+       reclaimed.
+   * - 0x08
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``ENABLE``: micro-ops are accepted for this pseudo-channel.
+   * - 0x0C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - 0 ``CONTRACT_ERROR``, 1 ``REFRESH_OVERDUE``, both sticky. Writing 1
+       clears a bit.
+   * - 0x10
+     - ``DROPPED``
+     - RO, write clears
+     - 0
+     - 15:0 micro-ops dropped inside the partition, saturating.
+
+A pseudo-channel *accepts* micro-ops while ``ENABLE`` is 1 and
+``CONTRACT_ERROR`` is 0. ``REFRESH_OVERDUE`` is a report only.
+
+Register access timing
+----------------------
+
+The slave answers every transfer after the ``ck`` side has done it, so the
+number of wait states depends on the phase of the two clocks. The bench must
+not rely on it. What it can rely on is when a write takes effect, given here
+for a simulation without delays:
+
+1. The data phase of a transfer starts at the ``hclk`` edge E0 that samples a
+   valid address phase (``HSEL``, ``HREADY`` and ``HTRANS[1]`` high). At the next
+   ``hclk`` edge E1 the slave samples ``HWDATA`` and toggles its request flag.
+2. The flag crosses through a two-flop synchronizer clocked by ``ck``. Let
+   edge R be the second ``ck`` rising edge strictly after E1. The ``ck`` side
+   performs the access in cycle R (the ``ck`` cycle that starts at R).
+3. A write to a top register takes effect in cycle R+1. A write to a partition
+   register takes effect in cycle R+3, in every partition that it addresses.
+   "Takes effect in cycle n" means that the decisions made in cycle n, and so
+   the micro-op commands on ``tsv_cmd`` in cycle n+1, use the new value.
+
+Reset behaviour
+---------------
+
+``rst_n`` and ``hresetn`` are each synchronized by two flops and then used
+synchronously. Either may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Behaviour
+   * - ``ck`` domain in reset
+     - Host commands keep passing from ``host_cmd`` to ``tsv_cmd`` with the
+       12-cycle delay; the delay line has no reset. No micro-op command is
+       issued. ``link_ready`` is low. Every AHB transfer gets ERROR. All
+       configuration returns to its reset value, so every bank is the host's.
+       Micro-ops held anywhere in the block are lost.
+   * - ``hclk`` domain in reset
+     - Only the slave and its half of the handshake are reset. The
+       configuration and the micro-op traffic carry on. A transfer that was in
+       progress is abandoned, and its write may or may not have taken effect.
+   * - End of ``ck`` reset
+     - Let edge X be the first ``ck`` edge at which ``rst_n`` is sampled high by
+       the synchronizer's first flop. The top leaves reset in cycle X+2 and the
+       partitions in cycle X+4. ``link_ready`` can first be high in cycle X+3.
+       A transfer in that cycle is taken.
+
+Partition ports
+---------------
+
+The partition is hardened once and placed four times. Every output is driven
+by a register, and every input but ``act_grant`` comes from a register at the
+top, so each crossing takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ck``
+     - in
+     - 1
+     - Clock.
+   * - ``reset_n``
+     - in
+     - 1
+     - Synchronous reset from the top, registered once more inside.
+   * - ``host_cmd``, ``tsv_cmd``
+     - in, out
+     - 144
+     - The four channels of the partition, same layout as at the top.
+   * - ``lane_valid``
+     - in
+     - 4
+     - Lane k carries a micro-op for this partition.
+   * - ``lane_pc``
+     - in
+     - 12
+     - Local pseudo-channel of lane k in bits 3k+2:3k.
+   * - ``lane_entry``
+     - in
+     - 108
+     - Queue entry of lane k in bits 27k+26:27k: column 26:21, row 20:5, bank
+       4:1, write 0.
+   * - ``credit_return``
+     - out
+     - 16
+     - Staging slots freed per local pseudo-channel, 2 bits each (0 to 2).
+   * - ``pc_accepting``
+     - out
+     - 8
+     - The local pseudo-channel accepts micro-ops.
+   * - ``act_request``
+     - out
+     - 8
+     - An activate token is requested.
+   * - ``act_grant``
+     - in
+     - 8
+     - A token is granted in this cycle.
+   * - ``budget_expire``
+     - in
+     - 1
+     - Tokens held are void at the end of this cycle.
+   * - ``ingress_flushed``
+     - in
+     - 8
+     - Every micro-op for the local pseudo-channel that a link accepted before
+       the latest ``LEND`` write to it has entered the partition.
+   * - ``reg_request``, ``reg_write``, ``reg_timing``
+     - in
+     - 1 each
+     - Register request, its direction, and a write to the timing registers.
+   * - ``reg_address``
+     - in
+     - 7
+     - Word offset within the partition's 0x200 block.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``reg_response``, ``reg_error``
+     - out
+     - 1 each
+     - Response, two cycles after the request, and whether it failed.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data with the response.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan.
+
+Timing at the partition boundary:
+
+* A lane entry on the ports in cycle n enters staging at the end of cycle n+1.
+* ``credit_return`` in cycle n+1 reports entries that left staging in cycle n.
+* ``act_request`` is a register. The top answers it combinationally on
+  ``act_grant`` in the same cycle, and the token is held from the next cycle.
+* A register request in cycle n gets its response in cycle n+2. A write takes
+  effect in cycle n+2.

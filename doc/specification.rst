@@ -1,0 +1,385 @@
+caracara-nmci specification
+===========================
+
+caracara-nmci sits on the HBM3 base die between the PHY and the TSV command
+field of a 16-channel stack with 32 pseudo-channels. Every host command passes
+through it with a fixed delay of 12 ``ck`` cycles. In the command slots that the
+host leaves empty, it inserts commands for micro-ops that the base-die compute
+units post on four links. Each micro-op is one 32-byte read or write of one bank.
+A micro-op command is inserted only where no host command becomes illegal, so the
+host's timing at the output never changes.
+
+The block is built in ASAP7 at 1.1 GHz. The top level ``caracara_nmci`` holds the
+link ingress, the distribution crossbar, the activate budget and the AHB-Lite
+register slave. The partition ``nmci_partition`` is hardened once and placed four
+times (``u_partition0`` to ``u_partition3``, west to east). Each covers four
+channels and eight pseudo-channels. Ports, encodings and registers are given in
+the chapter Interface; this chapter gives the behaviour behind them, the
+pipeline, the clocks, and the floorplan.
+
+Terms
+-----
+
+Cycle t is the ``ck`` period that starts at rising edge t. A decision made in
+cycle t puts its command on ``tsv_cmd`` in cycle T = t+1, its *output cycle*.
+Unless stated otherwise, a rule below runs once per cycle and per pseudo-channel,
+on the values registered at the start of the cycle, and its result is registered
+at the end of it.
+
+Host path
+---------
+
+A host command sampled on ``host_cmd`` in cycle n is in delay stage k in cycle
+n+k and on ``tsv_cmd`` in cycle n+12 (stage 12 drives the port). The 12 stages of
+a channel lie in the partition that owns it and carry no reset. Stage 12 is
+loaded with stage 11 merged with the micro-op commands decided in the cycle, and
+stage 11 with stage 10 merged with the second half of a micro-op ``ACT`` decided
+in the cycle. While ``scan_en`` is high, ``tsv_cmd`` is forced to empty slots.
+
+Micro-op path
+-------------
+
+Ingress
+   Each link has an input register and a FIFO of 64 words of 128 bits, built
+   from two ``nmci_rf64x64`` macros side by side, with a bypass around the
+   macros when they are empty. The word transferred in cycle h can be taken by
+   the crossbar from cycle h+2 on. Each link gives the crossbar at most one word
+   per cycle, in order. ``link_ready[k]`` is high in cycle n when fewer than 64
+   words of link k were held at the end of cycle n-1, and the top is out of
+   reset.
+
+Crossbar
+   In cycle t, the oldest held word of each link whose transfer cycle is at most
+   t-2 is that link's *head*. A head is dropped in cycle t, and removed, when
+   it is malformed (counted in ``LINK_ERRORS``), when its pseudo-channel is not
+   accepting as shown by ``pc_accepting`` in cycle t, or when its bank is not
+   lent in the top's copy of ``LEND`` (both counted in ``XBAR_DROPPED``).
+   Otherwise it waits for a credit. For each pseudo-channel p, the crossbar
+   takes the heads for p in link order starting at the rotating pointer
+   ``rr[p]``, as long as p's credit count allows, and sets ``rr[p]`` to one
+   past the last link taken. A taken head is removed. A head that was not taken
+   stays, and its link gives nothing else in that cycle.
+
+Credits
+   A credit is one slot of the partition's input staging, four per
+   pseudo-channel. The counter of pseudo-channel p starts at 4, drops by the
+   heads taken in cycle t, and rises by the ``credit_return`` count of cycle t,
+   both at the end of cycle t.
+
+Lanes
+   The head taken from link k goes on lane k as a 27-bit queue entry with its
+   local pseudo-channel and a valid bit for its partition. Lane registers sit at
+   the west end of the south strip and again at its midpoint, so a head taken
+   in cycle t is on the ports of partitions 0 and 1 in cycle t+1, and of
+   partitions 2 and 3 in cycle t+2.
+
+Staging
+   The partition's input register captures the lanes; the entries enter the
+   staging buffer of their pseudo-channel at the end of the next cycle, in lane
+   order. Staging holds four entries per pseudo-channel, and never overflows
+   because the crossbar holds one credit per slot.
+
+Queue and window
+   Each pseudo-channel keeps its micro-ops in order in three places: the
+   candidate window W (``CANDIDATES`` entries in flops, oldest first), the queue
+   Q (128 entries in two ``nmci_rf64x64`` macros, even and odd entries, so two
+   can be written and two read per cycle), and staging S. In cycle t, with
+   ``|W|`` the window's fill and ``r`` the queue reads issued in cycle t-1:
+
+   1. The free space is ``f = CANDIDATES - |W| - r``.
+   2. If Q holds entries written before cycle t, ``min(2, f, Q)`` are read in
+      cycle t. They land at the end of cycle t+1.
+   3. Otherwise, ``b = min(2, f, |S|)`` entries move from S straight into W at
+      the end of cycle t (the bypass).
+   4. Of the remaining S entries, up to ``2 - b`` are written into Q at the end
+      of cycle t, while Q has room.
+   5. ``credit_return`` in cycle t+1 is the number that left S in cycle t.
+
+   Entries that land in W at the end of a cycle join it in age order: the queue
+   reads first, then the bypassed entries. An entry whose bank is not lent, or
+   whose pseudo-channel is not accepting, in the cycle it lands is dropped
+   instead and counted in ``DROPPED``.
+
+Bank state
+----------
+
+The partition tracks every command that leaves on ``tsv_cmd``, host and micro-op
+alike, for each of the 16 banks of each pseudo-channel (4 bank groups of 4). At
+the end of cycle t the state takes in the commands whose output cycle is t+1:
+stage 11's host commands and the micro-op commands decided in cycle t. Each bank
+has an open flag and, for banks opened by a micro-op, the open row. ``ACT`` opens
+a bank. ``PRE``, ``PREA`` and ``REFPB`` close it (``REFAB`` acts as ``REFPB`` on
+every bank of its pseudo-channel).
+
+After a reset every bank counts as open, and a ``PRE`` to it is legal from the
+63rd cycle after the partition leaves reset on.
+
+Spacing rules
+-------------
+
+A rule "X to Y: v" means that Y's time is at least X's time plus v, where a
+command's time is its output cycle. An ``ACT`` counts from its second half when
+it is X, and from its first half when it is Y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Scope
+     - Rule
+     - Value
+   * - Same bank
+     - ``ACT`` to ``RD``/``WR``
+     - ``tRCD``
+   * -
+     - ``ACT`` to ``PRE``
+     - ``tRAS``
+   * -
+     - ``ACT`` to ``ACT``
+     - ``tRC``
+   * -
+     - ``PRE`` to ``ACT`` or ``REFPB``
+     - ``tRP``
+   * -
+     - ``RD`` to ``PRE``
+     - ``tRTP``
+   * -
+     - ``WR`` to ``PRE``
+     - ``tWR``
+   * -
+     - ``REFPB`` to ``ACT`` or ``REFPB``
+     - ``tRFC``
+   * - Same pseudo-channel, other bank
+     - ``ACT`` to ``ACT``
+     - ``tRRDL`` in the same group, ``tRRDS`` otherwise
+   * -
+     - ``REFPB`` to ``ACT`` or ``REFPB``, ``ACT`` to ``REFPB``
+     - ``tRREFD``
+   * - Same pseudo-channel, any bank
+     - column to column
+     - ``tCCDL`` in the same group, ``tCCDS`` otherwise
+   * -
+     - ``WR`` to ``RD``
+     - ``tWTRL`` in the same group, ``tWTRS`` otherwise
+   * -
+     - ``RD`` to ``WR``
+     - ``tRTW``
+   * -
+     - micro-op ``ACT``
+     - at most ``UOP_FAW_SHARE`` second halves in any ``tFAW`` cycles
+
+Pseudo-channels are independent of each other; the two of a channel share only
+its slots. ``RDA`` and ``WRA`` count as ``RD`` and ``WR``.
+
+Legality
+--------
+
+A micro-op command Y with output cycle T, decided in cycle t = T-1, is legal
+when all of these hold:
+
+1. Its slots are empty. The row slot of T holds no host command and no second
+   half of a micro-op ``ACT`` of either pseudo-channel of the channel. An
+   ``ACT`` also needs the row slot of T+1 free of host commands. A column
+   command needs the column slot of T free.
+2. Every rule from a command with output cycle T-1 or earlier to Y holds.
+3. Every rule from Y to a host command with output cycle T+1 to T+9 holds.
+4. For ``RD`` or ``WR`` while ``tCCDL`` is above 9, and for ``WR`` while
+   ``tWTRL`` is above 9, all four banks of Y's bank group are lent.
+
+Rule 3 is the legality horizon. The checker works from window masks registered in
+cycle t-1 from delay stages 1 to 11, so the latest host command that it can see
+leaves 9 cycles after Y. The register map keeps every rule from a micro-op
+command to a later host command within 9 cycles, except ``tCCDL`` and
+``tWTRL``, which rule 4 covers: with the whole bank group lent, no host command
+can be in that group. A rule between host commands alone is the host's concern
+(host contract, rule 5).
+
+Ownership of banks
+------------------
+
+Each bank is in one of four states: ``HOST``, ``LENDING``, ``LENT`` and
+``RECLAIMING``. At the end of cycle t, with ``LEND`` as in force in cycle t:
+
+* ``HOST`` with its ``LEND`` bit set becomes ``LENDING``.
+* ``LENDING`` whose lend-start ``REFPB`` was decided in cycle t becomes
+  ``LENT``.
+* ``LENT`` or ``LENDING`` with its ``LEND`` bit clear becomes ``RECLAIMING``.
+* ``RECLAIMING`` becomes ``HOST`` in the first cycle in which its closing
+  ``REFPB`` has been decided in an earlier cycle, its ``tRP``, ``tRC`` and
+  ``tRFC`` have all expired for an ``ACT`` in the next cycle, and the
+  pseudo-channel's flush is complete (see Reclaim).
+
+``LEND_IDLE`` reads 1 in ``HOST`` only. A bank is *owned* in any state but
+``HOST``, and a bank counts as *lent* when its ``LEND`` bit is set.
+
+Maintenance
+-----------
+
+Each pseudo-channel has one maintenance engine, which works on one bank at a
+time. When it is idle in cycle t, it picks its next task, which starts in cycle
+t+1, from the first of these that applies:
+
+1. Lend-start of the lowest-numbered ``LENDING`` bank, once 12 cycles have
+   passed since a ``LEND`` bit of the pseudo-channel last rose (so that every
+   host command sampled before the lend has left the delay line).
+2. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
+   not done.
+3. Refresh of the next ``LENT`` bank at or after the refresh pointer, when a
+   refresh is owed.
+
+A lend-start or reclaim task sends ``PRE`` and then ``REFPB``. A refresh task
+sends ``PRE`` only if the bank is open, then ``REFPB``. A task ends when its
+``REFPB`` is decided; a refresh task then lowers the owed count by one and moves
+the pointer past its bank.
+
+Refresh is owed on a timer. In the first cycle out of reset it holds ``REFI``.
+In each cycle in which it holds 1 it reloads ``REFI`` (as then in force), and a
+refresh becomes owed if some bank is ``LENT`` in that cycle; otherwise it counts
+down. With no ``LENT`` bank the owed count returns to 0. When the owed count
+reaches 8, ``REFRESH_OVERDUE`` is set.
+
+Maintenance is *pending* while a task is running or one could be picked.
+
+Issue
+-----
+
+In cycle t each pseudo-channel makes at most one choice, for output cycle t+1.
+
+A candidate is *eligible* when its pseudo-channel accepts, its bank is lent and
+``LENT``, no maintenance task is working on its bank, and no older candidate in
+the window has the same bank. Its next command is ``RD`` or ``WR`` when its bank
+is open on its row, ``PRE`` when the bank is open on another row, and ``ACT``
+when the bank is closed. An ``ACT`` also needs a held activate token and no
+pending maintenance.
+
+The choice is the maintenance engine's next command if it is legal, otherwise
+the next command of the oldest eligible candidate whose next command is legal,
+otherwise nothing.
+
+The two pseudo-channels of a channel then share the channel's slots. If both
+chose commands for the same slot, a maintenance command wins over a candidate's;
+otherwise the channel's priority bit names the winner and then flips. The bit
+starts at pseudo-channel 0 after reset. The loser issues nothing. If the two
+choices are for different slots, both issue.
+
+A candidate leaves the window when its ``RD`` or ``WR`` is decided. At the end of
+every cycle, the candidates whose bank is not lent, or whose pseudo-channel
+does not accept, are dropped and counted in ``DROPPED``.
+
+Activate budget
+---------------
+
+The stack-wide budget limits micro-op ``ACT`` commands to ``TOKENS`` per
+``PERIOD`` cycles. The period phase is 0 in the first cycle the top is out of
+reset and wraps after ``PERIOD - 1``. In a cycle with phase 0, the bucket is
+loaded with ``TOKENS`` and ``budget_expire`` is high.
+
+A pseudo-channel's request register is set at the end of cycle t when it holds
+no token, receives no grant in cycle t, accepts micro-ops, has no pending
+maintenance, and has an eligible candidate whose next command is ``ACT`` and
+which the same-bank rules and the ``tFAW`` share allow in output cycle t+1.
+In each cycle, if the bucket is not empty, the arbiter grants the first
+requesting pseudo-channel at or after its pointer (0 to 31, cyclic), moves the
+pointer past it, and empties one token from the bucket. A pseudo-channel holds
+at most one token:
+
+``token(t+1) = grant(t) or (token(t) and not ACT decided in t and not budget_expire(t))``
+
+Tokens granted in one period are used in decisions up to the phase-0 cycle of
+the next, so micro-op ``ACT`` first halves on ``tsv_cmd`` in the cycles from
+phase 2 to phase ``PERIOD + 1`` number at most ``TOKENS``.
+
+Contract errors
+---------------
+
+Host contract rules 1 and 2 are checked for a host command in the cycle it is
+in delay stage 1, against ownership in that cycle. Rule 3 is checked when a host
+``ACT`` first half is in stage 11, against the host ``ACT`` commands with
+earlier output cycles. A violation sets ``CONTRACT_ERROR`` at the end of that
+cycle, so the pseudo-channel stops accepting from the next cycle. Candidates are
+then dropped, the crossbar drops its new micro-ops, and the queue drains through
+the window, where each entry is dropped as it lands. Refresh, lend-start and
+reclaim carry on. Software clears the bit by writing 1.
+
+Reclaim
+-------
+
+Clearing a ``LEND`` bit drops the bank's candidates and its later entries at
+the window. Two more conditions keep an old micro-op from running after the bank
+is lent again. First, the top's copy of ``LEND`` makes the crossbar drop heads
+for a bank that is not lent. Second, ``LEND_IDLE`` waits for a flush of every
+micro-op that the links accepted before the clear:
+
+1. Each link counts the words it accepts and the words the crossbar removes.
+   When the top performs a ``LEND`` write in cycle R, it records the accepted
+   count of every link, including cycle R, and marks the pseudo-channel
+   written. A later ``LEND`` write to any pseudo-channel replaces the record.
+2. In the first cycle u in which every link has removed at least its recorded
+   count, the marked pseudo-channels are unmarked, and their
+   ``ingress_flushed`` bits are high in cycle u+3.
+3. A partition sets its pseudo-channel's flush flag at the end of the cycle
+   before the ``LEND`` write takes effect. When ``ingress_flushed`` is high, it
+   records how many entries of the pseudo-channel have entered its input
+   register. The flush is complete in the first later cycle in which that many
+   entries have landed in or been dropped at the window, and the flag then
+   clears.
+
+Register access
+---------------
+
+The AHB-Lite slave runs on ``hclk``. It turns each transfer into a request
+toggle, which crosses to ``ck`` through an ``nmci_sync`` synchronizer; an
+acknowledge toggle returns the same way with the read data and the response,
+which the slave holds stable meanwhile. ``HREADYOUT`` is low until the
+acknowledge arrives. The ``ck`` side decodes the address, performs top accesses
+itself, and sends partition accesses on the register bus (request in cycle R+1,
+response in R+3). A timing-register write goes to all four partitions, and a
+timing-register read is answered by partition 0. The write checks of the
+register map are made where the register lives.
+
+Clocks, resets and scan
+-----------------------
+
+``ck`` enters at the centre of the south edge and is balanced to every register
+and macro of the top and to the partitions' clock pins, allowing for each
+partition's insertion delay. The FIFO and queue macros hang on the register
+tree. ``hclk`` enters on the east edge and clocks only the AHB slave and its
+synchronizers.
+
+Each reset passes a two-flop synchronizer and is then used synchronously. The
+top adds one register stage after the ``ck`` reset synchronizer, and the reset
+reaches the partitions through one more register at the top and one in the
+partition. With edge X the first at which the synchronizer samples ``rst_n``
+high, the top runs from cycle X+2 and the partitions from X+4.
+
+Clock gates are ``nmci_clock_gate`` cells, whose test enable is ``scan_en``.
+Every flop becomes a scan flop after the floorplan, and the chains are stitched
+by placement. The partition has 8 chains and the top 16, which thread the
+partitions' chains and the top's own flops. No chain crosses between ``ck`` and
+``hclk``. The modes are ``func`` and ``shift`` (scan shift, both clocks at 100
+MHz).
+
+Latency and throughput
+----------------------
+
+On an idle pseudo-channel with an empty FIFO, a micro-op transferred in cycle h
+is the crossbar's head in h+2, reaches the ports of partition 0 or 1 in h+3,
+staging at the end of h+4, and the window at the end of h+5. Its ``ACT``
+request is registered at the end of h+6, granted in h+7, and the ``ACT`` is
+decided in h+8 and leaves on ``tsv_cmd`` in h+9. Partitions 2 and 3 add one
+cycle. The worst idle latency is therefore 10 cycles, against the limit of 16.
+
+A credit returns 5 cycles after its head was taken for partitions 0 and 1, and
+6 for 2 and 3. Four credits therefore carry at least 0.66 micro-ops per cycle
+to one pseudo-channel, above the 0.5 that one column command every 2 cycles
+needs (``tCCDS`` = 2 between bank groups). With the host idle, four links at
+one word per cycle need only 0.125 per pseudo-channel when the traffic spreads
+over all 32.
+
+Size
+----
+
+The candidate count ``CANDIDATES`` sets the partition's size: each candidate
+of each of the 8 pseudo-channels holds 27 bits of entry and its own legality
+cone. The plan is 68,000 cells per partition at 8 candidates and 30,000 for
+the top logic. The value is chosen from the first synthesis (see Floorplan).
