@@ -1,0 +1,219 @@
+// Micro-op queue and window refill of one pseudo-channel
+
+module nmci_uop_queue #(
+    parameter int CANDIDATES = 3
+) (
+    input  logic        clk,
+    input  logic        reset_n,
+    input  logic [3:0]  window_count,
+    input  logic [2:0]  staged_count,
+    input  logic [53:0] staged_oldest,
+    input  logic [15:0] lend,
+    input  logic        accepting,
+    output logic [1:0]  leave_count,
+    output logic [1:0]  credit_return,
+    output logic [7:0]  backlog_count,
+    output logic [1:0]  landed_count,
+    output logic [1:0]  land_valid,
+    output logic [53:0] land_entry,
+    output logic [1:0]  land_drop_count
+);
+
+    localparam logic [3:0] WindowSize = 4'(CANDIDATES);
+
+    logic [7:0]  queue_count;
+    logic [6:0]  read_pointer;
+    logic [6:0]  write_pointer;
+    logic [1:0]  issued_reads;
+    logic        issued_odd_first;
+
+    logic [3:0]  free_space;
+    logic [1:0]  read_limit;
+    logic [1:0]  read_count;
+    logic [1:0]  landing_left;
+    logic [1:0]  bypass_limit;
+    logic [1:0]  bypass_count;
+    logic [7:0]  queue_room;
+    logic [2:0]  staged_left;
+    logic [1:0]  write_limit;
+    logic [1:0]  write_count;
+
+    // Size the refill from the registered window fill
+    // Reads issued last cycle still land at the end of this one, so their
+    // slots are taken out of the free space.
+    assign free_space = WindowSize - window_count - {2'b0, issued_reads};
+    assign read_limit = (free_space > 4'd2) ? 2'd2 : free_space[1:0];
+
+    // Read the queue while it holds entries
+    always_comb begin
+        if (queue_count == 8'd0) begin
+            read_count = 2'd0;
+        end else if (queue_count < {6'b0, read_limit}) begin
+            read_count = queue_count[1:0];
+        end else begin
+            read_count = read_limit;
+        end
+    end
+
+    // Bypass staging when the queue is empty
+    // The bypass gets only the landing slots that last cycle's reads leave
+    // free, because the window takes at most two entries per cycle.
+    assign landing_left = 2'd2 - issued_reads;
+    assign bypass_limit = (free_space < {2'b0, landing_left}) ? free_space[1:0] : landing_left;
+
+    always_comb begin
+        if (queue_count != 8'd0) begin
+            bypass_count = 2'd0;
+        end else if (staged_count < {1'b0, bypass_limit}) begin
+            bypass_count = staged_count[1:0];
+        end else begin
+            bypass_count = bypass_limit;
+        end
+    end
+
+    // Write the rest of staging into the queue while it has room
+    // The room is taken before this cycle's reads, so that a write never
+    // meets a read of the same address.
+    assign queue_room = 8'd128 - queue_count;
+    assign staged_left = staged_count - {1'b0, bypass_count};
+    assign write_limit = 2'd2 - bypass_count;
+
+    always_comb begin
+        write_count = write_limit;
+        if (staged_left < {1'b0, write_count}) begin
+            write_count = staged_left[1:0];
+        end
+        if (queue_room < {6'b0, write_count}) begin
+            write_count = queue_room[1:0];
+        end
+    end
+
+    assign leave_count = bypass_count + write_count;
+
+    // Count what must still land for a reclaim flush
+    assign backlog_count = {5'b0, staged_count} + queue_count - {6'b0, bypass_count};
+    assign landed_count = issued_reads + bypass_count;
+
+    // Advance the pointers and return the credits
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            queue_count <= '0;
+            read_pointer <= '0;
+            write_pointer <= '0;
+            issued_reads <= '0;
+            issued_odd_first <= 1'b0;
+            credit_return <= '0;
+        end else begin
+            queue_count <= queue_count - {6'b0, read_count} + {6'b0, write_count};
+            read_pointer <= read_pointer + {5'b0, read_count};
+            write_pointer <= write_pointer + {5'b0, write_count};
+            issued_reads <= read_count;
+            issued_odd_first <= read_pointer[0];
+            credit_return <= leave_count;
+        end
+    end
+
+    // Spread the entries over the even and odd macros
+    logic [26:0] first_write;
+    logic [26:0] second_write;
+    logic        even_write;
+    logic        odd_write;
+    logic [5:0]  even_write_address;
+    logic [5:0]  odd_write_address;
+    logic [26:0] even_write_data;
+    logic [26:0] odd_write_data;
+    logic        even_read;
+    logic        odd_read;
+    logic [5:0]  even_read_address;
+    logic [5:0]  odd_read_address;
+
+    assign first_write = (bypass_count != 2'd0) ? staged_oldest[53:27] : staged_oldest[26:0];
+    assign second_write = staged_oldest[53:27];
+
+    always_comb begin
+        if (write_pointer[0]) begin
+            odd_write = write_count != 2'd0;
+            even_write = write_count == 2'd2;
+            odd_write_address = write_pointer[6:1];
+            even_write_address = write_pointer[6:1] + 6'd1;
+            odd_write_data = first_write;
+            even_write_data = second_write;
+        end else begin
+            even_write = write_count != 2'd0;
+            odd_write = write_count == 2'd2;
+            even_write_address = write_pointer[6:1];
+            odd_write_address = write_pointer[6:1];
+            even_write_data = first_write;
+            odd_write_data = second_write;
+        end
+    end
+
+    always_comb begin
+        if (read_pointer[0]) begin
+            odd_read = read_count != 2'd0;
+            even_read = read_count == 2'd2;
+            odd_read_address = read_pointer[6:1];
+            even_read_address = read_pointer[6:1] + 6'd1;
+        end else begin
+            even_read = read_count != 2'd0;
+            odd_read = read_count == 2'd2;
+            even_read_address = read_pointer[6:1];
+            odd_read_address = read_pointer[6:1];
+        end
+    end
+
+    // Queue macros
+    // Only the low 27 bits of each word hold an entry.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] even_read_data;
+    logic [63:0] odd_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    nmci_rf64x64 u_even (
+        .clk           (clk),
+        .write_enable  (even_write),
+        .write_address (even_write_address),
+        .write_data    ({37'b0, even_write_data}),
+        .read_enable   (even_read),
+        .read_address  (even_read_address),
+        .read_data     (even_read_data)
+    );
+
+    nmci_rf64x64 u_odd (
+        .clk           (clk),
+        .write_enable  (odd_write),
+        .write_address (odd_write_address),
+        .write_data    ({37'b0, odd_write_data}),
+        .read_enable   (odd_read),
+        .read_address  (odd_read_address),
+        .read_data     (odd_read_data)
+    );
+
+    // Order the landing entries, queue reads ahead of bypassed ones
+    // Only two 2:1 selects follow the macro outputs, which arrive late in the cycle.
+    logic [26:0] read_older;
+    logic [26:0] read_newer;
+    logic [1:0]  landing;
+    logic [1:0]  keep;
+
+    assign read_older = issued_odd_first ? odd_read_data[26:0] : even_read_data[26:0];
+    assign read_newer = issued_odd_first ? even_read_data[26:0] : odd_read_data[26:0];
+
+    always_comb begin
+        case (issued_reads)
+            2'd0: land_entry = staged_oldest;
+            2'd1: land_entry = {staged_oldest[26:0], read_older};
+            default: land_entry = {read_newer, read_older};
+        endcase
+    end
+
+    assign landing[0] = landed_count != 2'd0;
+    assign landing[1] = landed_count == 2'd2;
+
+    // Drop landing entries for banks not lent, or while not accepting
+    assign keep[0] = accepting && lend[land_entry[4:1]];
+    assign keep[1] = accepting && lend[land_entry[31:28]];
+    assign land_valid = landing & keep;
+    assign land_drop_count = {1'b0, landing[0] && !keep[0]} + {1'b0, landing[1] && !keep[1]};
+
+endmodule
