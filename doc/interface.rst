@@ -324,7 +324,7 @@ Top registers
      - RO, write clears
      - 0
      - 15:0 micro-ops for pseudo-channel p dropped at the crossbar because it
-       was disabled or in error, saturating.
+       did not accept or their bank was not lent, saturating.
 
 Timing registers (in ``ck`` cycles)
 
@@ -357,7 +357,11 @@ Timing registers (in ``ck`` cycles)
      - 0x0100_0112
      - 5:0 ``tFAW`` (18), 9:8 ``UOP_FAW_SHARE`` (1), 31:16 ``REFI`` (256)
 
-Every field is at least 1, except ``UOP_FAW_SHARE``, which may be 0. A write to
+Bits outside the fields of a register are ignored on writes and read as 0.
+Change the timing registers only while no bank is owned. A write made while
+banks are owned takes full effect within two cycles, and the commands decided in
+those two cycles may use either value.
+Every timing field is at least 1, except ``UOP_FAW_SHARE``, which may be 0. A write to
 ``SPACING`` is rejected when ``tRRDS``, ``tRRDL``, ``tCCDS``, ``tRTW``, ``tWTRS``
 or ``tRREFD`` is 0 or above 9, or ``tCCDL`` or ``tWTRL`` is 0. The limit of 9 is
 the legality horizon (see the specification, section Legality). ``tCCDL`` and

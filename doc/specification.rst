@@ -51,8 +51,10 @@ Ingress
 Crossbar
    In cycle t, the oldest held word of each link whose transfer cycle is at most
    t-2 is that link's *head*. A head is dropped in cycle t, and removed, when
-   it is malformed (counted in ``LINK_ERRORS``), when its pseudo-channel is not
-   accepting as shown by ``pc_accepting`` in cycle t, or when its bank is not
+   it is malformed (counted in ``LINK_ERRORS``), when its pseudo-channel did
+   not accept in cycle t-1 (the top registers ``pc_accepting``, which shows
+   each partition's own state of the same cycle, because it crosses the whole
+   strip), or when its bank is not
    lent in the top's copy of ``LEND`` (both counted in ``XBAR_DROPPED``).
    Otherwise it waits for a credit. For each pseudo-channel p, the crossbar
    takes the heads for p in link order starting at the rotating pointer
@@ -89,8 +91,9 @@ Queue and window
    1. The free space is ``f = CANDIDATES - |W| - r``.
    2. If Q holds entries written before cycle t, ``min(2, f, Q)`` are read in
       cycle t. They land at the end of cycle t+1.
-   3. Otherwise, ``b = min(2, f, |S|)`` entries move from S straight into W at
-      the end of cycle t (the bypass).
+   3. Otherwise, ``b = min(2 - r, f, |S|)`` entries move from S straight into W
+      at the end of cycle t (the bypass), so that at most two entries land in
+      one cycle.
    4. Of the remaining S entries, up to ``2 - b`` are written into Q at the end
       of cycle t, while Q has room.
    5. ``credit_return`` in cycle t+1 is the number that left S in cycle t.
@@ -111,8 +114,10 @@ has an open flag and, for banks opened by a micro-op, the open row. ``ACT`` open
 a bank. ``PRE``, ``PREA`` and ``REFPB`` close it (``REFAB`` acts as ``REFPB`` on
 every bank of its pseudo-channel).
 
-After a reset every bank counts as open, and a ``PRE`` to it is legal from the
-63rd cycle after the partition leaves reset on.
+After a reset every bank counts as open, and a ``PRE`` to it may be decided
+from cycle F+63 on, where F is the partition's first cycle out of reset. The
+63 cycles cover the longest ``tRAS``, ``tRTP`` and ``tWR`` that the fields
+hold, since the commands before the reset are unknown.
 
 Spacing rules
 -------------
@@ -203,11 +208,14 @@ Each bank is in one of four states: ``HOST``, ``LENDING``, ``LENT`` and
 * ``HOST`` with its ``LEND`` bit set becomes ``LENDING``.
 * ``LENDING`` whose lend-start ``REFPB`` was decided in cycle t becomes
   ``LENT``.
-* ``LENT`` or ``LENDING`` with its ``LEND`` bit clear becomes ``RECLAIMING``.
-* ``RECLAIMING`` becomes ``HOST`` in the first cycle in which its closing
-  ``REFPB`` has been decided in an earlier cycle, its ``tRP``, ``tRC`` and
-  ``tRFC`` have all expired for an ``ACT`` in the next cycle, and the
-  pseudo-channel's flush is complete (see Reclaim).
+* ``LENT`` or ``LENDING`` with its ``LEND`` bit clear becomes ``RECLAIMING``,
+  also in the cycle in which its lend-start ``REFPB`` is decided.
+* ``RECLAIMING`` ends in the first cycle in which its closing ``REFPB`` (the
+  reclaim task's) has been decided in an earlier cycle, its ``tRP``, ``tRC``
+  and ``tRFC`` have all expired for an ``ACT`` with output cycle t+1, and the
+  pseudo-channel's flush is complete (see Reclaim). It becomes ``HOST``, or
+  ``LENDING`` if its ``LEND`` bit is set in that cycle, so that ``LEND_IDLE``
+  never rises between a reclaim and a new lend.
 
 ``LEND_IDLE`` reads 1 in ``HOST`` only. A bank is *owned* in any state but
 ``HOST``, and a bank counts as *lent* when its ``LEND`` bit is set.
@@ -221,7 +229,8 @@ t+1, from the first of these that applies:
 
 1. Lend-start of the lowest-numbered ``LENDING`` bank, once 12 cycles have
    passed since a ``LEND`` bit of the pseudo-channel last rose (so that every
-   host command sampled before the lend has left the delay line).
+   host command sampled before the lend has left the delay line): with the
+   bit set from cycle L on, the task can be picked in cycle L+12.
 2. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
    not done.
 3. Refresh of the next ``LENT`` bank at or after the refresh pointer, when a
@@ -229,14 +238,15 @@ t+1, from the first of these that applies:
 
 A lend-start or reclaim task sends ``PRE`` and then ``REFPB``. A refresh task
 sends ``PRE`` only if the bank is open, then ``REFPB``. A task ends when its
-``REFPB`` is decided; a refresh task then lowers the owed count by one and moves
-the pointer past its bank.
+``REFPB`` is decided, even if its bank changed state meanwhile; a refresh task
+then lowers the owed count by one and moves the pointer past its bank.
 
 Refresh is owed on a timer. In the first cycle out of reset it holds ``REFI``.
 In each cycle in which it holds 1 it reloads ``REFI`` (as then in force), and a
 refresh becomes owed if some bank is ``LENT`` in that cycle; otherwise it counts
-down. With no ``LENT`` bank the owed count returns to 0. When the owed count
-reaches 8, ``REFRESH_OVERDUE`` is set.
+down. With no ``LENT`` bank the owed count returns to 0. The count saturates
+at 15, and ``REFRESH_OVERDUE`` is set at the end of every cycle after which it
+is 8 or more, so software cannot clear the bit while the backlog lasts.
 
 Maintenance is *pending* while a task is running or one could be picked.
 
