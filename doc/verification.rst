@@ -1,0 +1,405 @@
+Verification
+============
+
+caracara-nmci is verified by two self-checking testbenches written from the
+chapters Specification and Interface: one for the top level ``caracara_nmci``
+and one for a single ``nmci_partition``. Each runs the design beside its
+reference model (``nmci_model_top`` or ``nmci_model_partition``) on the same
+inputs and compares every output in every cycle. Checks that do not depend on
+the model run beside that comparison: the host delay, an independent monitor
+of the DRAM spacing rules, a micro-op scoreboard and the activate budget.
+
+The sign-off command runs both benches in Verilator, once for each run listed
+below, and reads the ``FIGURE`` lines that the top bench prints. A run passes
+when its last line is ``BENCH PASS``. A failing run prints ``BENCH FAIL`` with
+the number of failed checks and raises ``$error``. Runs that fail on the design
+as it stands are listed in ``tb/pending``.
+
+Testbenches
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Bench
+     - Files
+     - Contents
+   * - ``caracara_nmci_tb``
+     - ``tb/files_top.f``
+     - ``caracara_nmci`` as ``dut``, ``nmci_model_top``, the ``ck`` and
+       ``hclk`` generators, both resets, an AHB-Lite master, four link
+       drivers, the host command generator and the checks.
+   * - ``nmci_partition_tb``
+     - ``tb/files_partition.f``
+     - ``nmci_partition`` as ``dut``, ``nmci_model_partition``, and the top's
+       side played by the bench: lanes under credit, the activate arbiter
+       with ``budget_expire``, the ``ingress_flushed`` reports and the
+       register bus.
+
+Both files lists hold the bench files only. You add the RTL list of the level
+(``rtl/files_top.f`` or ``rtl/files_partition.f``), the macro model
+``sim/fakeregfile_64x64.sv`` and the model list ``model/files.f``. The
+package ``tb/nmci_tb_pkg.sv`` is shared by the two benches.
+
+The ``ck`` period comes from the plusarg ``+period_ns=`` that sign-off appends
+(0.909 ns when it is missing). ``hclk`` runs at 4.0 ns, offset from ``ck`` so
+that the two clocks drift against each other. A run is chosen with
+``+test=NAME`` and, where it draws random values, ``+seed=N``. Every run stops
+at its watchdog (40,000 ``ck`` cycles at the top, 30,000 in the partition
+bench).
+
+To run one case by hand, build the bench and start it from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module caracara_nmci_tb \
+       sim/fakeregfile_64x64.sv $(grep -v '^//' rtl/files_top.f) \
+       $(grep -v '^//' model/files.f) $(grep -v '^//' tb/files_top.f) -o sim
+   obj_dir/sim +test=lend_reclaim +trace_pc=9
+
+The clock gate wraps a kit cell, so a simulation outside sign-off also needs a
+model of ``ICGx1_ASAP7_75t_R``. The plusarg ``+trace_pc=N`` prints every
+command of pseudo-channel ``N`` on ``tsv_cmd``, with its origin, and every
+register access the model performs, which is usually enough to locate a
+disagreement.
+
+Stimulus
+--------
+
+Host commands come from a generator that keeps every spacing rule between its
+own commands and the host contract of the chapter Interface. It sends
+``ACT``, ``PRE``, ``REFPB``, ``RD`` and ``WR`` to the banks it owns, and
+``PREA``, ``REFAB``, ``MISC``, ``RDA``, ``WRA`` and reserved column opcodes
+only to pseudo-channels that lend nothing. On a shared pseudo-channel it
+issues at most ``4 - UOP_FAW_SHARE`` activates per ``tFAW`` and leaves a quiet
+gap of ``2*tRREFD + 4`` cycles at least twice per ``REFI``. During such a gap
+the whole channel's row slot stays free, because the rule as written does not
+cover the other pseudo-channel of the channel. After a ``ck`` reset it waits
+the longest of ``tRC``, ``tRFC`` and ``tWR`` and sends ``PRE`` and ``REFPB``
+to every bank that was owned before it uses the bank again. A test can insert
+single commands, and marks those that break the contract on purpose, so that
+the monitor does not judge them.
+
+The software view follows the software sequence of the chapter Interface. A
+bank is taken from the host before its ``LEND`` write starts, and given back
+only after ``LEND_IDLE`` has been read as 1.
+
+Each link driver takes words from its own buffer and drives ``link_valid``
+with a programmable duty. Words carry row hits or misses, reads and writes,
+and a column that encodes the link and a sequence number, so that every
+issued column command names the micro-op it came from. The partition bench
+sends the same entries on its lanes, never more than the credits allow, and
+raises ``ingress_flushed`` for the pseudo-channels of a ``LEND`` write once
+every entry queued before the write has left the lanes.
+
+The AHB-Lite master performs single transfers and drives and samples at the
+falling edge of ``hclk``. It checks that every ``ERROR`` response takes two
+cycles.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Rule
+   * - Model, top
+     - ``tsv_cmd`` equals the model in every cycle from cycle 12 on,
+       ``link_ready`` from cycle 4 on. Every AHB response equals the model's
+       access report, in order: direction, address, ``ERROR`` or ``OKAY``
+       and, for a read, the data.
+   * - Model, partition
+     - ``tsv_cmd`` from cycle 12 on, and ``credit_return``,
+       ``pc_accepting``, ``act_request``, ``reg_response``, ``reg_error`` and
+       ``reg_rdata`` from cycle 4 on, in every cycle.
+   * - Host delay
+     - Every host slot sent in cycle n stands unchanged on ``tsv_cmd`` in
+       cycle n+12. A probe ``MISC`` command gives the figure
+       ``host_latency_cycles``.
+   * - DRAM rules
+     - Every rule of the table in section Spacing rules, between every
+       micro-op command and every other command on ``tsv_cmd``, with the
+       timing registers in force when the micro-op was decided. The monitor
+       also checks that a micro-op ``ACT`` has both halves and goes to a
+       closed bank, that a micro-op ``RD``, ``WR`` or ``REFPB`` finds its bank
+       in the right state, the ``tFAW`` share, and that while ``tCCDL`` or
+       ``tWTRL`` is above 9 no micro-op column command goes to a partly lent
+       bank group. Rules between two host commands are checked as well, as a
+       check of the bench's own generator.
+   * - Scoreboard
+     - Every micro-op column command matches the oldest outstanding micro-op
+       of its bank from one link, and every micro-op ``ACT`` opens the row of
+       an outstanding one. Where no micro-op may be dropped, none is passed
+       over and all have issued when the run drains. Micro-ops of a bank are
+       forgotten when ``LEND_IDLE`` rises, so an old one that issues after a
+       re-lend fails the run.
+   * - Activate budget
+     - At the top, micro-op ``ACT`` first halves in the output cycles from
+       phase 2 to phase ``PERIOD + 1`` never exceed ``TOKENS``. In the
+       partition bench, every micro-op ``ACT`` is decided with a token held,
+       and ``act_request`` never rises while a token is held or granted.
+   * - Flow control
+     - After a ``ck`` reset, ``link_ready`` stays low up to cycle X+2 and a
+       transfer is taken in cycle X+3. The crossbar credits of the partition
+       bench never go above 4.
+   * - Registers
+     - Reset values, read-back, refused writes and the effect of
+       write-one-to-clear and write-clear registers are checked against the
+       register map, independently of the model.
+
+Runs
+----
+
+Top level (``caracara_nmci``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Run
+     - What it covers
+     - Checks beyond the model
+     - Figures
+   * - ``workload``
+     - Host idle. Every pseudo-channel lends bank groups 0 and 1 and takes
+       row hits with 20% writes from all four links at full rate. This run
+       is also the power workload.
+     - scoreboard, no micro-op lost
+     - ``idle_uops_per_kcycle``
+   * - ``mixed``
+     - The reference mixed trace, played from ``tests/cases/mixed_trace.hex``.
+     - DRAM rules, scoreboard
+     - ``mixed_fill_pct``
+   * - ``single_pc``
+     - Pseudo-channel 9 loaded from all four links, reads on one bank of
+       each group. ``REFI`` is raised so that the window holds no refresh.
+     - scoreboard
+     - ``pc_column_per_kcycle``
+   * - ``latency``
+     - One micro-op in turn to each of the 32 pseudo-channels, idle and with
+       an empty FIFO.
+     - latency 9 cycles for partitions 0 and 1, 10 for 2 and 3
+     - ``idle_pc_latency_cycles``
+   * - ``ck_reset``
+     - Three resets of the ``ck`` domain alone in mid-traffic. An access
+       during the reset, accesses performed in cycle X+1 and X+2, a transfer
+       on every link in cycle X+3, configuration back to reset, a lend at once
+       after the reset, and the host's recovery of the banks that were owned.
+     - ``ERROR`` in reset, ``link_ready`` timing, reset values
+     -
+   * - ``hclk_reset``
+     - Four resets of the ``hclk`` domain alone, each at another point of a
+       write, and one on an idle bus. Each is followed by a transfer in the
+       first cycle the slave runs.
+     - configuration kept, no access without a transfer
+     -
+   * - ``contract``
+     - Each host contract rule broken once (rule 1 with ``ACT``, ``RD`` and a
+       reserved opcode, rule 2 with ``PREA``, ``REFAB`` and ``MISC``, rule 3
+       with four activates), recovery by clearing ``STATUS``, crossbar drops
+       for a disabled pseudo-channel, unlent banks and malformed words, and
+       ``LINK_ERRORS`` saturation.
+     - ``STATUS`` bits, links keep flowing, refresh carries on
+     -
+   * - ``lend_reclaim``
+     - Lend of a bank the host left open after a write, reclaim just after a
+       refresh, reclaim with micro-ops queued behind a window that cannot
+       issue, re-lend after ``LEND_IDLE``, ``LEND`` set again during a
+       reclaim.
+     - scoreboard, ``LEND_IDLE``, ``DROPPED``
+     -
+   * - ``refresh``
+     - ``REFI`` of 128 with dense legal host activates, then without the
+       contract gap, then with nothing lent.
+     - refresh count, ``REFRESH_OVERDUE`` clear, then set
+     -
+   * - ``full_queue``
+     - A queue that cannot issue (no tokens) holds every link back, all
+       four links on one empty pseudo-channel, reads and writes to one
+       address in order. ``REFI`` is raised to 2048 so that the drains end
+       in a bounded time.
+     - no link transfer while full, scoreboard, no drop
+     -
+   * - ``registers``
+     - Reset values of the top and timing registers and of every register
+       of every third pseudo-channel, writes, refused writes (each timing
+       field, ``PERIOD`` of 0, read-only registers), unmapped addresses,
+       sizes other than a word, unaligned addresses, ``STATUS`` and counter
+       clearing.
+     - register map
+     -
+   * - ``random``
+     - Seed 3: random timing within the register map (long ``tCCDL`` and
+       ``tWTRL`` included), budget, lends, host traffic and its
+       pseudo-channel-wide commands, link duty, malformed and unlent words,
+       lends and reclaims during traffic.
+     - DRAM rules, scoreboard
+     -
+
+Every top-level run also prints ``host_latency_cycles`` and ``cycles``.
+
+Partition (``nmci_partition``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it covers
+     - Checks beyond the model
+   * - ``workload``
+     - The partition's share of the top workload: one micro-op per cycle
+       over its eight pseudo-channels. This run is the partition's power
+       workload.
+     - scoreboard, no micro-op lost
+   * - ``random``
+     - Seeds 1 and 2, as the top's random run, with random budget periods
+       and grants withheld.
+     - DRAM rules, tokens
+   * - ``lend_reclaim``
+     - As at the top, with the flush reports driven by the bench.
+     - scoreboard, ``LEND_IDLE``
+   * - ``refresh``
+     - As at the top.
+     - ``REFRESH_OVERDUE``
+   * - ``errors``
+     - Contract rules 1 to 3, entries arriving for a pseudo-channel in error
+       or disabled, entries for unlent banks.
+     - ``STATUS``, ``DROPPED``
+   * - ``registers``
+     - Every register of the partition over the register bus, refused and
+       unmapped accesses.
+     - response two cycles after the request
+   * - ``full_queue``
+     - Queue full with every credit taken, four lanes on one pseudo-channel,
+       same-address order.
+     - credits, scoreboard
+   * - ``budget``
+     - Four settings of tokens, period and withheld grants.
+     - tokens
+   * - ``reset``
+     - Two partition resets in mid-traffic, a lend at once after each.
+     - reset values
+
+Design review
+-------------
+
+Each serious finding of the design review is covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Runs
+   * - ``ACT`` needs two row slots
+     - ``random`` (channels 6 and 7 carry dense host row traffic), every run
+       through the host delay check and the monitor's two-half check
+   * - Bank-group timing
+     - ``random`` (partly lent groups beside host traffic), ``single_pc``
+   * - Per-bank order
+     - ``full_queue`` (reads and writes to one address), scoreboard
+   * - Lend of an open bank
+     - ``lend_reclaim``, ``random``
+   * - Credit per count
+     - ``full_queue`` in both benches, partition credit check
+   * - Stalled pseudo-channel not blocking links
+     - ``contract``
+   * - ``ck`` reset alone
+     - ``ck_reset``, partition ``reset``
+   * - Horizon and long same-group rules
+     - ``random`` with ``tCCDL`` or ``tWTRL`` above 9 and a partly lent
+       group on pseudo-channel 31, ``registers``
+   * - Reclaim idle timing and window entries
+     - ``lend_reclaim``
+   * - Activate tokens per period
+     - budget check in every top run, partition ``budget``
+   * - Partition bench
+     - the partition runs above
+
+Four further cases have runs of their own: dense but legal host activates
+against the refresh of lent banks (``refresh``), micro-ops queued before a
+reclaim that must not run after a re-lend (``lend_reclaim``), the host's wait
+of ``tRFC`` after a ``ck`` reset (``ck_reset``), and credits that count
+staging slots with four links on one empty pseudo-channel (``full_queue``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``idle_uops_per_kcycle``
+     - ``workload``
+     - Link transfers per 1000 cycles over 1500 cycles, after 1000 cycles of
+       warm-up.
+   * - ``pc_column_per_kcycle``
+     - ``single_pc``
+     - Micro-op column commands of pseudo-channel 9 per 1000 cycles over 1500
+       cycles, after 400 cycles of warm-up.
+   * - ``mixed_fill_pct``
+     - ``mixed``
+     - Column slots of channels 0 to 3 that the host left empty and that
+       carry a micro-op command, in percent of those left empty, over trace
+       cycles 300 to 2000.
+   * - ``idle_pc_latency_cycles``
+     - ``latency``
+     - The worst over all 32 pseudo-channels of the cycles from the link
+       handshake to the first micro-op command of the pseudo-channel.
+   * - ``host_latency_cycles``
+     - every run
+     - Cycles from a probe command on ``host_cmd`` to the same command on
+       ``tsv_cmd``.
+
+The goals for these figures are the specification's and stand in the
+sign-off limits of the top level.
+
+Reference mixed trace
+---------------------
+
+``tests/cases/mixed_trace.hex`` is generated by
+``tests/cases/make_mixed_trace.py`` (seed 1) and read with ``$readmemh``.
+You regenerate it with:
+
+.. code-block:: sh
+
+   python3 tests/cases/make_mixed_trace.py --seed 1
+
+The trace covers channels 0 to 3 for 2000 cycles. Every pseudo-channel of
+these channels enables micro-ops and lends bank groups 2 and 3. The host works
+on groups 0 and 1 with about one column command in eight cycles per channel
+(80% reads) and open pages, keeps its own spacing rules and the contract, and
+leaves the channel's row slot free for 20 of every 100 cycles. The links carry
+1200 micro-ops each, row hits spread over the eight pseudo-channels and their
+lent banks, 10% of them writes, more than the trace's 2000 cycles can take.
+The bench stops after the last host command and drains what the links have
+accepted.
+
+Each line holds one 64-bit record, selected by its top four bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - Fields
+   * - 7
+     - Header: window start in 47:32, window end in 31:16 (trace cycles), the
+       measured channels in 15:0.
+   * - 1
+     - Register write before the trace: address in 43:32, data in 31:0.
+   * - 3
+     - Link word: link in 41:40, word bits 31:0 (the rest of the word is
+       zero).
+   * - 2
+     - Host commands of one channel: trace cycle in 59:44, channel in 43:40,
+       the 36-bit slot pair in 35:0, in cycle order.
+   * - 0
+     - End of the trace.
