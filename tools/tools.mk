@@ -9,7 +9,7 @@ SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 SYNTH_VT_LIST ?= RVT LVT SLVT
 SYNTH_LEAK_PRICE ?= 0.3
-SYNTH_SDC_DIR ?=
+SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_DIR = build/synth/$(LEVEL)
 
 # Hardened partition views for the top

@@ -1,0 +1,137 @@
+# Layout flow rules
+
+# The stock flow runs with laypnr in place of openroad, from the netlist that
+# gatesyn wrote. laypnr's databases can be read only by laypnr, so every rule
+# below that opens one runs laypnr, and DEF is written for the open tools.
+LAYPNR ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_THREADS ?= 8
+LAYOUT_SEED ?= 1
+LAYOUT_EFFORT ?= normal
+LAYOUT_VARIANT ?= base
+LAYOUT_TO ?= route
+LAYOUT_NETLIST ?= build/synth/$(LEVEL)/$(LEVEL).v
+LAYOUT_DIR = build/flow/$(LEVEL)
+LAYOUT_WORK = $(abspath $(LAYOUT_DIR))/work
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(LEVEL)/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/$(LEVEL)/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(LEVEL)/$(LAYOUT_VARIANT)
+
+# Flops without a scan twin stay barred on the command line, since the
+# platform's settings overwrite the list otherwise. Scan flops and clock gates
+# are free here, so that repair can size them.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# laypnr's own settings: seed of the placer, effort
+LAYOUT_TOOL_SETTINGS = PNR_SEED=$(LAYOUT_SEED) PNR_EFFORT=$(LAYOUT_EFFORT)
+
+# The partition's views for the top
+PARTITION_VIEWS = build/flow/nmci_partition/views
+PARTITION_BLACK_BOX ?= 0
+
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+    PROJECT_ROOT=$(CURDIR) \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    WORK_HOME=$(LAYOUT_WORK) \
+    FLOW_VARIANT=$(LAYOUT_VARIANT) \
+    OPENROAD_EXE=$(LAYPNR) \
+    NUM_CORES=$(LAYOUT_THREADS) \
+    OR_SEED=$(LAYOUT_SEED) \
+    PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+    PARTITION_BLACK_BOX=$(PARTITION_BLACK_BOX) \
+    $(LAYOUT_TOOL_SETTINGS) \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Run a script in laypnr on the flow's settings, with a stage's database named
+layout_script = $(layout_make) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $(1))) LAYOUT_ODB=$(2) $(3) run
+
+.PHONY: layout layout-netlist layout-clean layout-def layout-handoff check-floorplan report-outline report-paths report-congestion report-slvt partition-views
+
+# Hand the netlist and constraints to the flow
+# A new netlist or new constraints empty the results, since make is told not to
+# remake from them.
+layout-netlist: $(KIT_STAMP)
+	@if [ -z "$(filter $(LEVEL),$(LEVELS))" ]; then echo "layout: LEVEL must be one of $(LEVELS), not '$(LEVEL)'" >&2; exit 1; fi
+	@if [ ! -f "$(LAYOUT_NETLIST)" ]; then echo "layout: no netlist $(LAYOUT_NETLIST); run 'make synth LEVEL=$(LEVEL)' first" >&2; exit 1; fi
+	@if [ -z "$(LAYPNR)" ]; then echo "layout: laypnr is not on PATH" >&2; exit 1; fi
+	@sdc=$$($(layout_make) print-FLOW_SDC | sed -n 's/^FLOW_SDC: //p'); \
+	if [ ! -f "$$sdc" ]; then echo "layout: no constraints $$sdc" >&2; exit 1; fi; \
+	if ! cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || ! cmp -s $$sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc; then \
+	    echo "layout: new netlist or constraints for $(LEVEL), its results emptied"; \
+	    rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects; \
+	    mkdir -p $(LAYOUT_RESULTS); \
+	    cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
+	    cp $$sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+# Run the flow up to a stage: floorplan, place, place_repair_timing, cts, grt, route, finish
+layout: layout-netlist
+	@echo "layout: $(LEVEL) to $(LAYOUT_TO) on $(LAYOUT_THREADS) threads, seed $(LAYOUT_SEED), logs in $(LAYOUT_LOGS)"
+	@start=$$(date +%s); \
+	$(layout_make) $(LAYOUT_TO); \
+	echo "layout: $(LEVEL) reached $(LAYOUT_TO) in $$(( $$(date +%s) - start )) s"
+
+# Clear a stage and those after it: floorplan, place, cts, route, finish
+LAYOUT_FROM ?= place
+layout-clean:
+	@stages="floorplan place cts route finish"; \
+	found=0; \
+	for stage in $$stages; do \
+	    if [ "$$stage" = "$(LAYOUT_FROM)" ]; then found=1; fi; \
+	    if [ $$found = 1 ]; then $(layout_make) clean_$$stage; fi; \
+	done; \
+	if [ $$found = 0 ]; then echo "layout-clean: LAYOUT_FROM must be one of $$stages" >&2; exit 1; fi
+
+# Write a stage's database as DEF for the open tools and sign-off
+LAYOUT_ODB ?= 3_6_place_repair_timing
+LAYOUT_DEF ?= $(LAYOUT_DIR)/$(LAYOUT_ODB).def
+layout-def:
+	$(call layout_script,$(CURDIR)/flow/scripts/write_def.tcl,$(LAYOUT_ODB),LAYOUT_DEF_OUT=$(abspath $(LAYOUT_DEF)))
+
+# Hand the routed level to sign-off as final.def and final.gds
+layout-handoff:
+	@if [ ! -f $(LAYOUT_RESULTS)/6_final.odb ] || [ ! -f $(LAYOUT_RESULTS)/6_final.gds ]; then echo "layout-handoff: $(LEVEL) has no final stage yet" >&2; exit 1; fi
+	$(call layout_script,$(CURDIR)/flow/scripts/write_def.tcl,6_final,LAYOUT_DEF_OUT=$(abspath $(LAYOUT_DIR))/final.def)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+
+# Check the floorplan of a placed stage against the targets
+check-floorplan:
+	$(call layout_script,$(CURDIR)/scripts/check_floorplan.tcl,$(LAYOUT_ODB),)
+
+# Derive the outlines from the synthesized netlists
+# The strip, north band, channel and margin figures are those of the top's
+# settings, and the link width is the least that the link column may have.
+OUTLINE_PARTITION_NETLIST ?= build/synth/nmci_partition/nmci_partition.v
+OUTLINE_TOP_NETLIST ?= build/synth/caracara_nmci/caracara_nmci.v
+OUTLINE_STRIP_HEIGHT ?= 21.6
+OUTLINE_NORTH_HEIGHT ?= 3.24
+OUTLINE_CHANNEL_WIDTH ?= 11.88
+OUTLINE_EAST_MARGIN ?= 1.08
+OUTLINE_LINK_WIDTH ?= 24.0
+report-outline:
+	$(call layout_script,$(CURDIR)/scripts/report_outline.tcl,none,OUTLINE_PARTITION_NETLIST=$(abspath $(OUTLINE_PARTITION_NETLIST)) OUTLINE_TOP_NETLIST=$(abspath $(OUTLINE_TOP_NETLIST)) OUTLINE_STRIP_HEIGHT=$(OUTLINE_STRIP_HEIGHT) OUTLINE_NORTH_HEIGHT=$(OUTLINE_NORTH_HEIGHT) OUTLINE_CHANNEL_WIDTH=$(OUTLINE_CHANNEL_WIDTH) OUTLINE_EAST_MARGIN=$(OUTLINE_EAST_MARGIN) OUTLINE_LINK_WIDTH=$(OUTLINE_LINK_WIDTH))
+
+# Report the worst paths of a stage
+report-paths:
+	$(call layout_script,$(CURDIR)/scripts/report_paths.tcl,$(LAYOUT_ODB),)
+
+# Route a placed stage globally and report its overflow
+report-congestion:
+	$(call layout_script,$(CURDIR)/scripts/report_congestion.tcl,$(LAYOUT_ODB),)
+
+# Measure flavours, utilization and channels
+report-slvt:
+	$(call layout_script,$(CURDIR)/scripts/report_slvt.tcl,$(LAYOUT_ODB),)
+
+# Write the partition's LEF and Liberty, one corner a session
+# The views are written from constraints without the driving cell, which would
+# otherwise be counted into every arc.
+partition-views:
+	@if [ "$(LEVEL)" != nmci_partition ]; then echo "partition-views: needs LEVEL=nmci_partition" >&2; exit 1; fi
+	@mkdir -p $(PARTITION_VIEWS)
+	@for corner in slow fast typical; do \
+	    echo "partition-views: $$corner from $(LAYOUT_ODB)"; \
+	    $(call layout_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LAYOUT_ODB),VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(PARTITION_VIEWS))) || exit 1; \
+	done
