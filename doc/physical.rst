@@ -1,0 +1,432 @@
+Physical design
+===============
+
+caracara-nmci is laid out in two levels. The partition ``nmci_partition`` is
+placed and routed once, and its abstract (LEF, and Liberty for each corner)
+stands four times in the top level ``caracara_nmci`` as ``u_partition0`` to
+``u_partition3``, west to east. Both levels use the ASAP7 kit through the
+run-time copy that ``make kit`` builds, and the stock flow with the project's
+own floorplan, power grid, scan and repair scripts as hooks. The tools that run
+each step are listed in ``tools/README.rst``.
+
+Every size below comes from the synthesized netlists. ``make report-outline``
+reads them and prints the figures that the settings in ``flow/`` hold, so you
+can redo the derivation whenever the RTL changes. The outline is frozen with
+the RTL.
+
+Partition floorplan
+-------------------
+
+The partition is as tall as its queue macros need, and as wide as its logic
+needs at the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Queue macros
+     - 16 ``fakeregfile_64x64``, 8.36 x 28 um, two per pseudo-channel
+   * - Macro columns
+     - 8 macros high at the west and east core edges, 2 um apart
+   * - Core height
+     - 8 x 28 + 7 x 2 + 2 x 5.4 = 248.8 um, rounded up to 922 rows (248.94 um)
+   * - Starting utilization
+     - 62% of the core, taken by cells, taps and macros
+   * - Core width
+     - 105.408 um (1952 sites)
+   * - Outline
+     - 107.568 x 251.100 um, with a margin of 1.08 um around the core
+
+The width is the cell area at the floorplan (synthesized cells, each flop at
+the size of its scan twin, taps) plus the macro area, divided by 62% of the
+core height. With the netlist at ``CANDIDATES`` = 3 that is 12,408 um2 of cells
+and 3,745 um2 of macros, in 89,187 cells.
+
+The height is the least that the macro columns allow. Two columns of four per
+side would give a partition half as tall and twice as wide, which does not fit
+four times into a 2:1 outline. A taller partition is allowed, but it does not
+pay at this size: each micron of height makes the 2:1 outline 2 um wider while
+the four partitions get 1.7 um narrower, so the top gains 3.7 um of row width
+that only the link column can take (see Top floorplan).
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every pin stands on M5, on the south edge except for ``tsv_cmd``, so that the
+host commands run straight north through the partition and the rest of the
+traffic meets the top's south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``host_cmd[71:0]``
+     - south
+     - west part, under the west macro column (channels 0 and 1)
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south
+     - west part, in pairs
+   * - ``lane_*``, ``credit_return``, ``pc_accepting``, ``ingress_flushed``
+     - south
+     - west of the centre
+   * - ``act_request``, ``act_grant``, ``budget_expire``, ``reset_n``, ``scan_en``
+     - south
+     - at the centre, beside ``ck``
+   * - ``ck``
+     - south
+     - centre
+   * - ``reg_*``
+     - south
+     - east of the centre
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - south
+     - east part, in pairs
+   * - ``host_cmd[143:72]``
+     - south
+     - east part, under the east macro column (channels 2 and 3)
+   * - ``tsv_cmd[143:0]``
+     - north
+     - spread evenly, channel 0 at the west
+
+The partition routes on M1 to M6. Its supply pins are its M6 straps.
+
+Top floorplan
+-------------
+
+The four partitions stand in a row on the south strip. West of them is the link
+column with the eight FIFO macros, and between the third and fourth partition
+is the TSV-field keep-out. The outline is twice as wide as it is tall, and its
+height is set by the partitions, the strip and the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Outline
+     - 556.20 x 278.10 um, with a margin of 1.08 um around the core
+   * - South strip
+     - 21.6 um under the partitions, with rows
+   * - Partitions
+     - x = 29.00, 148.45, 267.89 and 446.47 um; y from 22.68 to 273.78 um
+   * - North band
+     - 3.24 um above the partitions: the 2 um that the partitions' row halo
+       takes, and four rows for the buffers of ``tsv_cmd``
+   * - Link column
+     - 27.918 um wide, eight FIFO macros stacked at the west core edge, pins east
+   * - Plain channels
+     - 11.86 um between ``u_partition0`` and ``u_partition1``, and 11.90 um
+       between ``u_partition1`` and ``u_partition2``
+   * - TSV-field keep-out
+     - 58.84 x 210.32 um from (381.54, 61.70), 8% of the outline, with a 5 um
+       halo; centre at 0.739 W, 0.600 H
+   * - East margin
+     - 1.08 um east of ``u_partition3``
+
+The height is 1.08 + 21.6 + 251.1 + 3.24 + 1.08 = 278.10 um, and the width
+twice that. The keep-out stands with its centre at 0.6 H and its halo up to the
+core's top edge, so it is 0.8 H - 12.16 um tall and as wide as 8% of the
+outline needs. What the row leaves of the width goes to the link column: 1.08
+um of margin, the link column, three partitions of 107.568 um with the two
+channels, 1.08 um, the keep-out with its halo, 1.08 um, the fourth partition,
+the east margin and 1.08 um. The link column must be at least 24 um wide (the
+FIFO macros, their 4 um row halo on the pin side, some rows and the 4 um halo
+beside ``u_partition0``), and at the partition's least height it gets 27.918
+um, so the outline closes there. ``make report-outline`` repeats this from the
+netlists. The keep-out's centre then falls at 0.739 W, as near to 0.75 W as
+the fourth partition allows. The channels are set a little under 12 um,
+because placing a partition puts its pins on the routing tracks and can move it
+by up to a track.
+
+The channels and the slivers beside the keep-out's halo have no rows, so they
+hold no cells. The keep-out and its halo have no rows either, and carry
+obstructions on every routing and cut layer, which keep the power mesh out as
+well. Rows stop 4 um beside and 2 um above and below every macro and partition.
+The placer keeps no further halo around them (``MACRO_PLACE_HALO`` of 0),
+because a 10 um halo took most of the link column's rows. Every other part of
+the core has rows: the link column, the strip, the area below the keep-out and
+the north band.
+
+Top-logic utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's starting utilization of 64% for the top logic is not met.
+The top logic is 14,710 synthesized cells, about half the planned 30,000, and
+after placement it takes 2,831 um2 of cells (19,987 with port buffers and
+repair) and 1,873 um2 of FIFO macros. The rows that the floorplan gives it, with
+the macros, are 18,592 um2, so the utilization is 25.3%. At 64% these rows
+would hold about 10,000 um2 of top cells, three and a half times as much.
+
+The partition height cannot close the gap. At the least height the outline
+already has no band above the partitions beyond the port buffers' rows, and a
+taller partition only adds row width to the link column. Nor can rows be
+withheld: they were taken out of the strip above its lowest rows and the link
+column narrowed until the top logic filled 68% of what was left, and global
+placement then put the crossbar's logic below the keep-out, 370 um from its
+FIFOs, for a worst setup slack of -2.2 ns. A placement region for the link
+column's registers and a wider band of rows in the strip did not help (see the
+run records). The floorplan check therefore fails on this item alone until the
+plan restates the target or the top logic grows.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``host_cmd``
+     - south
+     - under each partition, each bit straight below the partition's pin
+   * - ``tsv_cmd``
+     - north
+     - above each partition, each bit straight above the partition's pin
+   * - ``ck``
+     - south
+     - centre, on M7 above the host command pins
+   * - ``link_*``
+     - west
+     - link 0 lowest, each link's valid and ready beside its word
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``rst_n``, ``scan_*``
+     - east
+     - beside the strip, from 2 um above the die's bottom edge to 2 um below
+       the partitions
+
+The top routes on M1 to M7 and crosses the partitions on M7 only, because the
+partitions' abstracts block M1 to M6 over their whole area. M8 and M9 carry the
+power mesh.
+
+Clocking
+--------
+
+``ck`` enters at the centre of the south edge. Its tree reaches the top's
+registers, the FIFO macros and the four partitions' clock pins, balanced against
+each partition's own insertion delay as its Liberty gives it. Inside the
+partition the tree starts at the ``ck`` pin in the middle of the south edge, so
+that the south-edge registers of the activate loop are near its root. The
+partition's tree has 287 to 312 ps of insertion delay and 26 ps of skew.
+``hclk`` enters at the east edge and clocks only the AHB slave and its
+synchronizers, which stand in the east half of the strip.
+
+Every boundary path between the top and a partition is one cycle from register
+to register. The partition's constraints take the share of each path that lies
+outside it as a port delay, counted from the mean clock arrival of its
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Ports
+     - Dir
+     - Outside the partition
+     - Port delay (ps)
+   * - ``host_cmd``
+     - in
+     - 320 ps before the top's pin, and 50 ps across the south strip
+     - 370
+   * - ``tsv_cmd``
+     - out
+     - 40 ps across the north band, and 365 ps after the top's pin
+     - 405
+   * - ``lane_*``, ``budget_expire``, ``ingress_flushed``, ``reg_request``,
+       ``reg_write``, ``reg_timing``, ``reg_address``, ``reg_wdata``,
+       ``reset_n``
+     - in
+     - the top register and one wire along the strip, up to 300 um
+     - 450
+   * - ``credit_return``, ``pc_accepting``, ``reg_response``, ``reg_error``,
+       ``reg_rdata``
+     - out
+     - one wire along the strip to a top register
+     - 450
+   * - ``act_request``
+     - out
+     - 600 ps to the arbiter at the strip centre and back, then 150 ps from
+       ``act_grant`` to the grant register
+     - 750
+   * - ``act_grant``
+     - in
+     - 130 ps from the request register to the pin, then the 600 ps outside
+     - 730
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 30% of the period
+     - 273
+
+Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
+loop leaves the partition 132 ps from the request register's clock to its pin,
+and 152 ps from the grant pin to the grant register, so both registers must
+stand at the south edge. Every input has a minimum delay of 0, and every port
+has a BUFx4 driver and a 5 fF load. The top's own ports take the budgets of the
+specification's limits, and in scan shift every port takes 30% of the 10 ns
+shift period.
+
+``ck`` and ``hclk`` are asynchronous, and no clock group or full false path
+stands between them. Paths from ``hclk`` to ``ck`` are bounded by two ``ck``
+periods, because the address and data that the request toggle carries stay
+stable until the access is registered, two ``ck`` cycles after the toggle was
+launched at the earliest. Paths from ``ck`` to ``hclk`` are bounded by one
+``ck`` period, and each reset input by one period of its own clock. None of
+these has a hold check.
+
+In functional mode ``scan_en`` is held low by case analysis. The layout flow
+leaves it free instead, so that repair sees the shift paths from flop to flop
+and fixes their hold, and gives the paths from ``scan_en`` ten cycles, as in
+scan shift.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - Layer
+     - Level
+     - Straps (width, spacing, pitch in um)
+     - Joined to
+   * - M1, M2
+     - both
+     - 0.018 rails on every row, 0.54 pitch
+     - each other and M5
+   * - M5
+     - both
+     - 0.12, 0.072, 2.16, vertical
+     - M2, M6, the macros' M4 pins
+   * - M6
+     - both
+     - 0.288, 0.096, 4.32, horizontal; the partition's supply pins
+     - M5, M7
+   * - M7
+     - top
+     - 0.544, 0.16, 8.64, vertical, over the partitions too
+     - M6 with cuts 78 nm apart
+   * - M8
+     - top
+     - 1.6, 1.6, 21.6, horizontal
+     - M7, M9
+   * - M9
+     - top
+     - 1.6, 1.6, 21.6, vertical; the top's supply pins
+     - M8 with cuts 114 nm apart
+
+The macros' supply pins are M4 stripes across their width, which the M5 straps
+above cross. The cuts between M6 and M7 stand 78 nm apart and those between M8
+and M9 114 nm apart, because the default arrays break the deck's via spacing.
+The mesh stops at the keep-out's halo. The drop limit of 3% per rail is split
+as 1.0% inside the partition and 2.0% at the top, with each macro taken at
+2 mW.
+
+Scan
+----
+
+Every rising-edge flop is swapped for its scan twin (``DFFHQNx*`` to
+``SDFHx*``) once the floorplan stands, with ``scan_en`` on its SE pin. After the
+first global placement the flops are stitched by location: they are split west
+to east into one strip per chain, and each chain climbs the west half of its
+strip and comes back down the east half, so that both ends lie near the south
+edge. Repair then builds the buffer tree of ``scan_en`` and fixes hold on the
+shift paths, which the layout flow times because it leaves ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Chains
+   * - Partition
+     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, about 1,780 flops each
+   * - Top
+     - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
+       passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
+       own ``ck`` flops before ``scan_out[4P+m]``
+
+No chain ends on the first stage of a synchronizer. ASAP7's scan flops have
+only an inverted output, so every chain inverts from flop to flop. The stitching
+writes each chain in order to ``scan_chains.txt`` in the flow's reports, for the
+shift simulation. Note that the ``hclk`` flops are left off the chains: every
+chain threads the partitions' ``ck`` chains, and no chain may cross between the
+clocks.
+
+Running the flow
+----------------
+
+The flow runs one level at a time from its synthesized netlist, and saves a
+database after each stage, so you can start again from the stage that changed.
+
+.. code-block:: sh
+
+   make kit
+   make synth LEVEL=nmci_partition
+   make layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing
+   make partition-views LEVEL=nmci_partition LAYOUT_ODB=3_6_place_repair_timing
+   make synth LEVEL=caracara_nmci \
+       PARTITION_LIB=build/flow/nmci_partition/views/nmci_partition_slow.lib \
+       PARTITION_LEF=build/flow/nmci_partition/views/nmci_partition.lef
+   make layout LEVEL=caracara_nmci LAYOUT_TO=place_repair_timing
+
+On this machine the partition takes about 4 minutes from its netlist to the
+placed stage on 8 threads, its views about 1 minute, and the top about 2
+minutes. Synthesis takes half a minute for the partition and 10 s for the top.
+
+``LAYOUT_TO`` names the last stage: ``floorplan``, ``place``,
+``place_repair_timing``, ``cts``, ``grt``, ``route`` or ``finish``. To redo a
+stage and those after it, clear them first with
+``make layout-clean LEVEL=... LAYOUT_FROM=place``. Runs repeat exactly for the
+same ``LAYOUT_SEED``. A run takes 8 threads unless you set ``LAYOUT_THREADS``;
+give each of two runs side by side 4.
+
+Until the partition is placed, the top can take it as a black box of its
+planned size: write the LEF from the partition's floorplan with
+``make partition-views LAYOUT_ODB=2_floorplan`` and run the top with
+``PARTITION_BLACK_BOX=1``, which leaves its Liberty out.
+
+These checks read a stage's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - What it does
+   * - ``make check-floorplan LEVEL=... LAYOUT_ODB=3_6_place_repair_timing``
+     - Fails on utilization off target, anything in the keep-out or its halo,
+       a pin off its edge, a macro that faces away from the logic, signal
+       routing above the level's top layer, a broken scan chain, and a
+       ``scan_en`` that reaches a scan flop other than through its buffer tree
+   * - ``make report-slvt LEVEL=... LAYOUT_ODB=...``
+     - Prints cells by flavour, utilization and the channels between macros,
+       and fails over 35% SLVT
+   * - ``make report-paths LEVEL=... LAYOUT_ODB=...``
+     - Prints setup and hold slack over both corners and the slack of the
+       paths the floorplan is built around (the activate loop, budget expiry,
+       macro read data, credits and register read data), and writes the worst
+       paths to ``paths_STAGE.rpt`` in the flow's reports
+   * - ``make report-congestion LEVEL=... LAYOUT_ODB=...``
+     - Routes a placed stage globally and prints its overflow by layer
+   * - ``make report-outline``
+     - Derives both outlines from the synthesized netlists
+   * - ``make layout-def LEVEL=... LAYOUT_ODB=...``
+     - Writes the stage as DEF, for the sign-off command's early run and for
+       the open tools
+   * - ``scripts/layout_picture.sh LEVEL DEF PNG``
+     - Draws the DEF in OpenROAD, with the placement density in place of the
+       single cells, and fails on a picture over 300 KB
+
+To see the floorplan check fail, run it on the small case in
+``tests/cases/floorplan_bad``::
+
+   make check-floorplan LEVEL=nmci_partition CHECK_DEF=$PWD/tests/cases/floorplan_bad/nmci_partition_bad.def
+
+It must report six failures: utilization, pin edges, a macro turned outward, a
+pin on M7, the missing scan chains and the unwired ``scan_en``.

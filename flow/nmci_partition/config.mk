@@ -1,0 +1,60 @@
+# nmci_partition layout settings
+
+export DESIGN_NAME = nmci_partition
+export DESIGN_NICKNAME = nmci_partition
+export PLATFORM = asap7
+
+# Netlist and constraints
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/nmci_partition_func.sdc
+export SDC_FILE = $(FLOW_SDC)
+export SCAN_ENABLE_FREE = 1
+
+# Cells, macros and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAME = fakeregfile_64x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The core holds two columns of eight queue macros (28 um) with 2 um between
+# them and 5.4 um at each end, and is as wide as 62% utilization needs, scan
+# flops and taps included. 'make report-outline' derives both from the netlist.
+export CORE_ROWS = 922
+export CORE_WIDTH = 105.408
+export CORE_MARGIN = 1.08
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_MARGIN) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_MARGIN) + $(CORE_ROWS) * 0.27" | bc)
+export DIE_AREA = 0 0 $(shell echo "2 * $(CORE_MARGIN) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(CORE_MARGIN) + $(CORE_ROWS) * 0.27" | bc)
+export MACRO_GAP = 2
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/partition_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/partition_macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/partition_grid.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_THREAD = 0
+export SCAN_SYNC_PATTERN = stage1
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Reports
+export SKIP_REPORT_METRICS = 1

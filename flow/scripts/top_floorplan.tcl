@@ -1,0 +1,6 @@
+# Top floorplan
+
+# Place the partitions and macros first, since the command pins line up with theirs
+set here [file dirname [info script]]
+source $here/top_macros.tcl
+source $here/top_pins.tcl
