@@ -1,0 +1,177 @@
+Layout runs
+===========
+
+Every run below is the layout flow at full size on the ASAP7 kit, seed 1, with
+scan flops, clock gates, 5% OCV and the setup uncertainty of 27 ps. Slack is
+at the slow corner (setup) and the fast corner (hold), from
+``make report-paths``. Until the clock tree is built it rests on ideal clocks,
+and every top figure rests on the partition's abstract, so these are
+estimates. Overflow counts the gcell edges over capacity after global routing
+(``make report-congestion`` on a placed stage). No run has reached detailed
+routing, so no DRC count exists yet. Cell area leaves out the macros, and
+utilization is measured as the floorplan check measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 10 13 9 8 10 7 8 5 8 7 6
+
+   * - Run
+     - Date
+     - Level
+     - Netlist
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells (um2)
+     - Util.
+     - SLVT
+   * - first pass
+     - 2026-12-20
+     - partition
+     - C = 8, 110,793 cells
+     - placed
+     - +19.2
+     - 0
+     - +2.0
+     - not run
+     - none
+     - 15,232
+     - 62.1%
+     - 11.8%
+   * - first pass
+     - 2026-12-20
+     - top
+     - 14,757 cells
+     - placed
+     - -263.1
+     - -172,908
+     - +3.9
+     - not run
+     - none
+     - 2,975
+     - 8.6%
+     - 14.0%
+   * - 001_partition_place
+     - 2026-12-20
+     - partition
+     - C = 3, 89,187 cells
+     - placed
+     - +22.9
+     - 0
+     - +2.5
+     - 12
+     - none
+     - 12,718
+     - 62.7%
+     - 11.3%
+   * - 002_top_strip_channel (a)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - placed
+     - -768.3
+     - -522,356
+     - +3.9
+     - not run
+     - none
+     - 3,203
+     - 73.3%
+     - 29.0%
+   * - 002_top_strip_channel (b)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - placed
+     - -2,242.8
+     - -495,318
+     - +2.2
+     - not run
+     - none
+     - not run
+     - 68.4%
+     - not run
+   * - 003_top_link_region (a to c)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - failed in placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 003_top_link_region (d)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - placed
+     - -5,280.0
+     - -3,844,584
+     - +6.1
+     - not run
+     - none
+     - not run
+     - 82.4%
+     - not run
+   * - 003_top_link_region (e)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - failed in placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 004_top_full_rows (a)
+     - 2026-12-20
+     - top
+     - 14,732 cells
+     - placed
+     - -27.5
+     - -72.5
+     - +1.9
+     - not run
+     - none
+     - 2,846
+     - 25.4%
+     - 18.8%
+   * - 004_top_full_rows (b)
+     - 2026-12-20
+     - top
+     - 14,710 cells
+     - placed
+     - +20.4
+     - 0
+     - +3.4
+     - 88
+     - none
+     - 2,831
+     - 25.3%
+     - 11.3%
+   * - 005_partition_cts_grt
+     - 2026-12-20
+     - partition
+     - C = 3, 89,187 cells
+     - global route
+     - -2.2
+     - -2.2
+     - -15.9
+     - 5
+     - none
+     - 13,361
+     - 65.2%
+     - 10.3%
+
+The pictures of both levels after placement are ``nmci_partition_place.png``
+and ``caracara_nmci_place.png`` (runs 001 and 004 b), drawn by
+``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` writes.
