@@ -154,9 +154,9 @@ the specification was written.
        and reclaim never ends.
      - serious
      - Host contract rule 4 demands a gap of ``2*tRREFD + 2`` cycles without
-       host ``ACT`` or ``REFPB`` in every ``REFI``; a refresh owed 8 times
-       sets ``REFRESH_OVERDUE``; the block's own ``ACT`` commands wait while
-       maintenance is pending.
+       host ``ACT`` or ``REFPB`` in every ``REFI``; a lent bank that goes a
+       whole refresh interval without refresh sets ``REFRESH_OVERDUE``; the
+       block's own ``ACT`` commands wait while maintenance is pending.
      - ``test=refresh`` (dense legal host ``ACT`` traffic, with and without the
        gaps)
    * - R2-2

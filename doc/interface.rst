@@ -197,17 +197,21 @@ must keep these rules:
    programmed ``tRC``, ``tRFC`` and ``tWR`` after the reset began, then sends
    ``PRE`` and ``REFPB`` to that bank.
 
-Rules 1 and 2 are checked for each host command in the cycle it is sampled,
-against the ownership in force in that cycle. Rule 3 is checked as each host
+Rules 1 and 2 are checked for each host command in the cycle after it is
+sampled (when it is in the first delay stage), against the ownership in force in
+that cycle. Rule 3 is checked as each host
 ``ACT`` leaves on ``tsv_cmd``. A broken rule sets ``CONTRACT_ERROR`` of the
 pseudo-channel. The command still passes unchanged. Rule 4 is not checked
-directly: a refresh that is owed too long sets ``REFRESH_OVERDUE`` instead.
+directly: a lent bank that goes a whole refresh interval without its refresh
+sets ``REFRESH_OVERDUE`` instead.
 
 Software sequence
 -----------------
 
 To lend banks, stop the host from using them, write ``LEND``, and start the
-compute units. The interleaver first precharges and refreshes each newly lent
+compute units. With the reset ``tWTRL`` of 12, above the horizon, micro-op
+writes go only to bank groups that are lent whole, so lend whole groups to units
+that write. ``UOP_FAW_SHARE`` of 0 stops every micro-op ``ACT``. The interleaver first precharges and refreshes each newly lent
 bank (the lend-start sequence) before any micro-op reaches it.
 
 To reclaim banks, stop the compute units from posting micro-ops to them, clear
@@ -355,7 +359,8 @@ Timing registers (in ``ck`` cycles)
    * - 0x20C
      - ``FAW_REFRESH``
      - 0x0100_0112
-     - 5:0 ``tFAW`` (18), 9:8 ``UOP_FAW_SHARE`` (1), 31:16 ``REFI`` (256)
+     - 5:0 ``tFAW`` (18), 9:8 ``UOP_FAW_SHARE`` (1), 31:16 ``REFI`` (256),
+       the refresh interval divided by 16
 
 Bits outside the fields of a register are ignored on writes and read as 0.
 Change the timing registers only while no bank is owned. A write made while
@@ -522,12 +527,14 @@ top, so each crossing takes one cycle.
    * - ``ingress_flushed``
      - in
      - 8
-     - Every micro-op for the local pseudo-channel that a link accepted before
-       the latest ``LEND`` write to it has entered the partition.
+     - One-cycle pulse: every micro-op for the local pseudo-channel that a
+       link accepted before the latest ``LEND`` write to it has entered the
+       partition.
    * - ``reg_request``, ``reg_write``, ``reg_timing``
      - in
      - 1 each
-     - Register request, its direction, and a write to the timing registers.
+     - Register request, its direction, and whether it addresses the timing
+       registers (reads of them go to partition 0 only).
    * - ``reg_address``
      - in
      - 7

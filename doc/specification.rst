@@ -233,20 +233,24 @@ t+1, from the first of these that applies:
    bit set from cycle L on, the task can be picked in cycle L+12.
 2. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
    not done.
-3. Refresh of the next ``LENT`` bank at or after the refresh pointer, when a
-   refresh is owed.
+3. Refresh of the lowest-numbered ``LENT`` bank whose refresh is due.
 
 A lend-start or reclaim task sends ``PRE`` and then ``REFPB``. A refresh task
 sends ``PRE`` only if the bank is open, then ``REFPB``. A task ends when its
 ``REFPB`` is decided, even if its bank changed state meanwhile; a refresh task
-then lowers the owed count by one and moves the pointer past its bank.
+then clears its bank's due flag.
 
-Refresh is owed on a timer. In the first cycle out of reset it holds ``REFI``.
-In each cycle in which it holds 1 it reloads ``REFI`` (as then in force), and a
-refresh becomes owed if some bank is ``LENT`` in that cycle; otherwise it counts
-down. With no ``LENT`` bank the owed count returns to 0. The count saturates
-at 15, and ``REFRESH_OVERDUE`` is set at the end of every cycle after which it
-is 8 or more, so software cannot clear the bit while the backlog lasts.
+Refresh walks the 16 banks of the pseudo-channel, one bank every ``REFI``
+cycles, so that each lent bank is refreshed once in every ``16*REFI`` cycles
+(the DRAM's refresh interval) however many banks are lent. The refresh timer
+holds ``REFI`` in the first cycle out of reset and the refresh pointer holds
+bank 15. In each cycle in which the timer holds 1, it reloads ``REFI`` (as then
+in force) and the pointer moves to the next bank; otherwise the timer counts
+down. When the pointer moves onto a bank that is ``LENT`` in that cycle, the
+bank's refresh becomes due at the end of the cycle. If it is still due then,
+``REFRESH_OVERDUE`` is set instead, because the bank has gone a whole interval
+without refresh. A bank that leaves ``LENT`` loses its due flag, since its
+reclaim sends a ``REFPB`` of its own.
 
 Maintenance is *pending* while a task is running or one could be picked.
 

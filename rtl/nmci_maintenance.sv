@@ -35,8 +35,10 @@ module nmci_maintenance (
     logic [15:0]      lend_before;
     logic [3:0]       rise_wait;
     logic [15:0]      refresh_timer;
-    logic [3:0]       owed;
     logic [3:0]       refresh_pointer;
+    logic [15:0]      refresh_due;
+    logic             refresh_ready;
+    logic [3:0]       refresh_bank;
     logic             pending_base;
     logic             lend_start_ready;
 
@@ -58,21 +60,17 @@ module nmci_maintenance (
     // Find the tasks that can start, each as a one-hot bank
     logic [15:0] lending;
     logic [15:0] reclaim_wanted;
-    logic [15:0] at_or_after_pointer;
-    logic [15:0] lent_ahead;
     logic [15:0] lend_start_select;
     logic [15:0] reclaim_select;
-    logic [15:0] refresh_select;
     logic        lend_start_any;
     logic        reclaim_any;
-    logic        refresh_any;
 
     for (genvar b = 0; b < 16; b++) begin : g_wanted
         assign lending[b] = bank_state[b] == LENDING;
         assign reclaim_wanted[b] = bank_state[b] == RECLAIMING && !closing_done[b];
     end
 
-    // Take the lowest bank of each kind, and for refresh the first at or after the pointer
+    // Take the lowest bank of each kind
     function automatic logic [15:0] lowest(input logic [15:0] banks);
         logic [15:0] below;
         below[0] = 1'b0;
@@ -82,45 +80,43 @@ module nmci_maintenance (
         return banks & ~below;
     endfunction
 
-    assign at_or_after_pointer = ~((16'd1 << refresh_pointer) - 16'd1);
+    // Encode a one-hot bank
+    function automatic logic [3:0] bank_number(input logic [15:0] select);
+        logic [3:0] result;
+        result = 4'd0;
+        for (int b = 0; b < 16; b++) begin
+            if (select[b]) begin
+                result = result | 4'(b);
+            end
+        end
+        return result;
+    endfunction
+
     assign lend_start_select = lowest(lending);
     assign reclaim_select = lowest(reclaim_wanted);
-    assign lent_ahead = bank_lent & at_or_after_pointer;
-    assign refresh_select = (lent_ahead != 16'd0) ? lowest(lent_ahead) : lowest(bank_lent);
     assign lend_start_any = |lending;
     assign reclaim_any = |reclaim_wanted;
-    assign refresh_any = owed != 4'd0 && |bank_lent;
 
     // Pick the next task while idle
-    logic        pick_valid;
-    logic [1:0]  pick_kind;
-    logic [3:0]  pick_bank;
-    logic [15:0] pick_select;
+    logic       pick_valid;
+    logic [1:0] pick_kind;
+    logic [3:0] pick_bank;
 
     always_comb begin
         pick_valid = 1'b0;
         pick_kind = TASK_REFRESH;
-        pick_select = refresh_select;
+        pick_bank = refresh_bank;
         if (!task_running) begin
             if (lend_start_any && start_allowed) begin
                 pick_valid = 1'b1;
                 pick_kind = TASK_LEND_START;
-                pick_select = lend_start_select;
+                pick_bank = bank_number(lend_start_select);
             end else if (reclaim_any) begin
                 pick_valid = 1'b1;
                 pick_kind = TASK_RECLAIM;
-                pick_select = reclaim_select;
-            end else if (refresh_any) begin
+                pick_bank = bank_number(reclaim_select);
+            end else if (refresh_ready) begin
                 pick_valid = 1'b1;
-            end
-        end
-    end
-
-    always_comb begin
-        pick_bank = 4'd0;
-        for (int b = 0; b < 16; b++) begin
-            if (pick_select[b]) begin
-                pick_bank = pick_bank | 4'(b);
             end
         end
     end
@@ -145,44 +141,23 @@ module nmci_maintenance (
         end
     end
 
-    // Count the refreshes owed
-    logic any_lent;
-    logic refresh_due;
-    logic refresh_done;
-    logic refresh_ending;
-    logic [3:0] owed_next;
-    logic [3:0] owed_if_ending;
+    // Walk the refresh pointer over the banks
+    logic        refresh_step;
+    logic [3:0]  pointer_next;
+    logic [15:0] arriving;
 
-    assign any_lent = |bank_lent;
-    assign refresh_due = refresh_timer == 16'd1 && any_lent;
-    assign refresh_ending = task_running && task_kind == TASK_REFRESH && owed != 4'd0;
-    assign refresh_done = refresh_ending && issued_refresh;
-
-    function automatic logic [3:0] owed_after(input logic [3:0] count, input logic add, input logic remove);
-        logic [3:0] result;
-        result = count;
-        if (add && !remove && count != 4'd15) begin
-            result = count + 4'd1;
-        end else if (remove && !add) begin
-            result = count - 4'd1;
-        end
-        return result;
-    endfunction
-
-    assign owed_next = any_lent ? owed_after(owed, refresh_due, refresh_done) : 4'd0;
-    assign owed_if_ending = any_lent ? owed_after(owed, refresh_due, refresh_ending) : 4'd0;
-    assign refresh_overdue = owed_next >= 4'd8;
+    assign refresh_step = refresh_timer == 16'd1;
+    assign pointer_next = refresh_pointer + 4'd1;
+    assign arriving = refresh_step ? (16'd1 << pointer_next) & bank_lent : 16'd0;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             refresh_timer <= refi;
-            owed <= 4'd0;
-            refresh_pointer <= 4'd0;
+            refresh_pointer <= 4'd15;
         end else begin
-            refresh_timer <= (refresh_timer == 16'd1) ? refi : refresh_timer - 16'd1;
-            owed <= owed_next;
-            if (issued_refresh && task_kind == TASK_REFRESH) begin
-                refresh_pointer <= task_bank + 4'd1;
+            refresh_timer <= refresh_step ? refi : refresh_timer - 16'd1;
+            if (refresh_step) begin
+                refresh_pointer <= pointer_next;
             end
         end
     end
@@ -222,8 +197,9 @@ module nmci_maintenance (
     endfunction
 
     logic [15:0] lending_if_ending;
-    logic [15:0] lent_if_ending;
     logic [15:0] reclaim_if_ending;
+    logic [15:0] due_if_ending;
+    logic [15:0] unserved;
 
     for (genvar b = 0; b < 16; b++) begin : g_bank
         logic       on_task;
@@ -231,6 +207,9 @@ module nmci_maintenance (
         logic [1:0] state_next;
         logic [1:0] state_if_ending;
         logic       closing_next;
+        logic       stays_lent;
+        logic       refresh_on_task;
+        logic       due_next;
 
         assign on_task = task_running && task_bank == 4'(b);
         assign reclaim_done = closing_done[b] && activate_expired[b] && !flush_busy;
@@ -239,22 +218,35 @@ module nmci_maintenance (
         assign closing_next = state_next == RECLAIMING && bank_state[b] == RECLAIMING && (closing_done[b] || (on_task && task_kind == TASK_RECLAIM && issued_refresh));
 
         assign lending_if_ending[b] = state_if_ending == LENDING;
-        assign lent_if_ending[b] = state_if_ending == LENT;
         // A bank that can leave RECLAIMING here has its closing done, so it
         // counts for no reclaim either way, and the timers stay out of this term.
         assign reclaim_if_ending[b] = state_after(bank_state[b], lend[b], on_task && task_kind == TASK_LEND_START, 1'b0) == RECLAIMING
                                    && !(bank_state[b] == RECLAIMING && (closing_done[b] || (on_task && task_kind == TASK_RECLAIM)));
 
+        // Track the refresh due flag
+        // A refresh decided in the cycle in which the pointer comes back to its
+        // bank clears the old flag first, so that refresh is not reported overdue.
+        // A bank that leaves LENT in that cycle is still reported.
+        assign stays_lent = bank_lent[b] && lend[b];
+        assign refresh_on_task = on_task && task_kind == TASK_REFRESH;
+        assign unserved[b] = refresh_due[b] && !(refresh_on_task && issued_refresh);
+        assign due_next = stays_lent && (unserved[b] || arriving[b]);
+        assign due_if_ending[b] = stays_lent && ((refresh_due[b] && !refresh_on_task) || arriving[b]);
+
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 bank_state[b] <= HOST;
                 closing_done[b] <= 1'b0;
+                refresh_due[b] <= 1'b0;
             end else begin
                 bank_state[b] <= state_next;
                 closing_done[b] <= closing_next;
+                refresh_due[b] <= due_next;
             end
         end
     end
+
+    assign refresh_overdue = |(arriving & unserved);
 
     // Hold the time since a LEND bit last rose
     logic [3:0] rise_wait_next;
@@ -279,8 +271,21 @@ module nmci_maintenance (
         end else begin
             pending_base <= (task_running ? !issued_refresh : pick_valid)
                           | |reclaim_if_ending
-                          | (owed_if_ending != 4'd0 && |lent_if_ending);
+                          | |due_if_ending;
             lend_start_ready <= |lending_if_ending && rise_wait_next == 4'd0;
+        end
+    end
+
+    // Register the refresh that can be picked in the next cycle
+    // It is read only while no task runs, and then the flags computed as if the
+    // task ended are exact.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            refresh_ready <= 1'b0;
+            refresh_bank <= 4'd0;
+        end else begin
+            refresh_ready <= |due_if_ending;
+            refresh_bank <= bank_number(lowest(due_if_ending));
         end
     end
 
