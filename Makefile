@@ -24,6 +24,44 @@ $(KIT_STAMP): scripts/setup_kit.sh
 	bash scripts/setup_kit.sh
 
 include tools/tools.mk
+include tools/flow.mk
+
+# Sign-off command, one level at a time
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS ?= lock,design,bench
+.PHONY: check-bench early ci model
+
+# Run the benches of both levels under the sign-off command
+check-bench:
+	@for level in $(LEVELS); do \
+	    echo "check-bench: $$level ($(SIGNOFF_CHECKS))"; \
+	    $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$$level.bench || exit 1; \
+	done
+
+# Hold a placed level's constraints and taps to the limits
+early:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(abspath $(LAYOUT_DEF)) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL).early
+
+# Protocol model checks, outside CI
+model:
+	$(MAKE) -C protocol
+
+# Everything that CI runs, in order
+ci: kit
+	$(MAKE) check-bench
+	$(MAKE) synth LEVEL=nmci_partition
+	$(MAKE) layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing
+	$(MAKE) layout-def LEVEL=nmci_partition
+	$(MAKE) check-floorplan LEVEL=nmci_partition
+	$(MAKE) early LEVEL=nmci_partition
+	$(MAKE) partition-views LEVEL=nmci_partition
+	$(MAKE) synth LEVEL=caracara_nmci
+	$(MAKE) layout LEVEL=caracara_nmci LAYOUT_TO=place_repair_timing
+	$(MAKE) layout-def LEVEL=caracara_nmci
+	$(MAKE) check-floorplan LEVEL=caracara_nmci
+	$(MAKE) early LEVEL=caracara_nmci
+	@echo "ci: all steps passed"
 
 # Empty the build folder but keep its link
 clean:

@@ -171,7 +171,33 @@ utilization is measured as the floorplan check measures it.
      - 13,361
      - 65.2%
      - 10.3%
+   * - 006 partition
+     - 2026-12-20
+     - partition
+     - C = 3, 95,717 cells, commit 9e53d11
+     - placed
+     - -7.2
+     - -7.2
+     - +2.9
+     - not run
+     - none
+     - 12,610
+     - 62.3%
+     - 7.2%
+   * - 006 top
+     - 2026-12-20
+     - top
+     - 20,296 cells, partition as a black box
+     - placed
+     - -31.3
+     - -753.6
+     - +3.7
+     - not run
+     - none
+     - 2,867
+     - 25.5%
+     - 12.6%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
-and ``caracara_nmci_place.png`` (runs 001 and 004 b), drawn by
+and ``caracara_nmci_place.png`` (run 006), drawn by
 ``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` writes.
