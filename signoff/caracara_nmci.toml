@@ -1,0 +1,59 @@
+include = "signoff/caracara_nmci.limits.toml"
+design = "designs/caracara_nmci.json"
+
+[files]
+synth = "build/synth/caracara_nmci/caracara_nmci.v"
+def = "build/flow/caracara_nmci/final.def"
+gds = "build/flow/caracara_nmci/final.gds"
+
+# Link FIFO and queue macros: the kit's view, the project's own model
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.sv"]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "nmci_partition"
+lef = "build/flow/nmci_partition/views/nmci_partition.lef"
+gds = "build/flow/nmci_partition/final.gds"
+lib = { slow = "build/flow/nmci_partition/views/nmci_partition_slow.lib", fast = "build/flow/nmci_partition/views/nmci_partition_fast.lib", typical = "build/flow/nmci_partition/views/nmci_partition_typical.lib" }
+
+# Scan ports in functional mode, against the shift clock's share
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 30]
+
+# HTRANS[0] tells SEQ from NONSEQ, which a slave of single words treats alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a slave of single 32-bit registers treats SEQ and NONSEQ transfers alike, so only HTRANS[1] is read"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/caracara_nmci_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/caracara_nmci_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Asynchronous inputs and the AHB handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer and is then used synchronously"
