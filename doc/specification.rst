@@ -183,7 +183,10 @@ A micro-op command Y with output cycle T, decided in cycle t = T-1, is legal
 when all of these hold:
 
 1. Its slots are empty. The row slot of T holds no host command and no second
-   half of a micro-op ``ACT`` of either pseudo-channel of the channel. An
+   half of a micro-op ``ACT`` of either pseudo-channel of the channel. The
+   masks are registered before the second half of an ``ACT`` decided in cycle
+   t-1 reaches stage 11, so the checker takes that second half from the
+   previous cycle's decisions of both pseudo-channels. An
    ``ACT`` also needs the row slot of T+1 free of host commands. A column
    command needs the column slot of T free.
 2. Every rule from a command with output cycle T-1 or earlier to Y holds.
@@ -218,7 +221,8 @@ Each bank is in one of four states: ``HOST``, ``LENDING``, ``LENT`` and
   never rises between a reclaim and a new lend.
 
 ``LEND_IDLE`` reads 1 in ``HOST`` only. A bank is *owned* in any state but
-``HOST``, and a bank counts as *lent* when its ``LEND`` bit is set.
+``HOST``, and also in a cycle in which its ``LEND`` bit is set while it is still
+``HOST``. A bank counts as *lent* when its ``LEND`` bit is set.
 
 Maintenance
 -----------
