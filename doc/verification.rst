@@ -13,7 +13,7 @@ The sign-off command runs both benches in Verilator, once for each run listed
 below, and reads the ``FIGURE`` lines that the top bench prints. A run passes
 when its last line is ``BENCH PASS``. A failing run prints ``BENCH FAIL`` with
 the number of failed checks and raises ``$error``. Runs that fail on the design
-as it stands are listed in ``tb/pending``.
+as it stands are listed in ``signoff/pending``.
 
 Testbenches
 -----------
@@ -149,6 +149,11 @@ Checks
      - Reset values, read-back, refused writes and the effect of
        write-one-to-clear and write-clear registers are checked against the
        register map, independently of the model.
+   * - Refresh interval
+     - While a run watches a pseudo-channel, every lent bank is refreshed by
+       the interleaver within ``17*REFI`` cycles of its previous refresh (the
+       interval of ``16*REFI`` and one step of the pointer for the host's
+       gap), and two refreshes of one bank lie at least ``15*REFI`` apart.
 
 Runs
 ----
@@ -201,8 +206,10 @@ Top level (``caracara_nmci``)
        reserved opcode, rule 2 with ``PREA``, ``REFAB`` and ``MISC``, rule 3
        with four activates), recovery by clearing ``STATUS``, crossbar drops
        for a disabled pseudo-channel, unlent banks and malformed words, and
-       ``LINK_ERRORS`` saturation.
-     - ``STATUS`` bits, links keep flowing, refresh carries on
+       ``LINK_ERRORS`` saturation. The error on pseudo-channel 4 is held
+       until the interleaver has refreshed one of its lent banks, for at
+       most ``17*REFI`` cycles.
+     - ``STATUS`` bits, links keep flowing, a refresh during the error
      -
    * - ``lend_reclaim``
      - Lend of a bank the host left open after a write, reclaim just after a
@@ -212,9 +219,14 @@ Top level (``caracara_nmci``)
      - scoreboard, ``LEND_IDLE``, ``DROPPED``
      -
    * - ``refresh``
-     - ``REFI`` of 128 with dense legal host activates, then without the
-       contract gap, then with nothing lent.
-     - refresh count, ``REFRESH_OVERDUE`` clear, then set
+     - ``REFI`` of 128. Pseudo-channel 2 lends bank group 3 while its host
+       activates densely on the other groups. The host keeps the contract gap
+       for ``18*REFI`` cycles, then leaves it out until ``REFRESH_OVERDUE``
+       is set, then goes quiet. Pseudo-channel 17 is reclaimed before the gap
+       is left out and lends nothing for the rest of the run.
+     - refresh interval, ``REFRESH_OVERDUE`` clear after ``14*REFI``
+       cycles without the gap and set within ``30*REFI``, no refresh with
+       nothing lent
      -
    * - ``full_queue``
      - A queue that cannot issue (no tokens) holds every link back, all
@@ -263,12 +275,13 @@ Partition (``nmci_partition``)
      - As at the top, with the flush reports driven by the bench.
      - scoreboard, ``LEND_IDLE``
    * - ``refresh``
-     - As at the top.
-     - ``REFRESH_OVERDUE``
+     - As at the top, with pseudo-channel 7 in place of 17.
+     - refresh interval, ``REFRESH_OVERDUE``
    * - ``errors``
      - Contract rules 1 to 3, entries arriving for a pseudo-channel in error
-       or disabled, entries for unlent banks.
-     - ``STATUS``, ``DROPPED``
+       or disabled, entries for unlent banks. The error on pseudo-channel 4
+       is held as at the top.
+     - ``STATUS``, ``DROPPED``, a refresh during the error
    * - ``registers``
      - Every register of the partition over the register bus, refused and
        unmapped accesses.
