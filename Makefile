@@ -29,7 +29,7 @@ include tools/flow.mk
 # Sign-off command, one level at a time
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 .PHONY: check-bench early ci model
 
 # Run the benches of both levels under the sign-off command
