@@ -400,4 +400,15 @@ Size
 The candidate count ``CANDIDATES`` sets the partition's size: each candidate
 of each of the 8 pseudo-channels holds 27 bits of entry and its own legality
 cone. The plan is 68,000 cells per partition at 8 candidates and 30,000 for
-the top logic. The value is chosen from the first synthesis (see Floorplan).
+the top logic.
+
+The first synthesis gave 116,435 partition cells at 8 candidates and 89,775 at
+3, about 5,300 cells a candidate over a fixed part of about 74,000. The fixed
+part is mostly the per-bank timers and open rows of 128 banks, which the bank
+state needs whatever the window holds. ``CANDIDATES`` is therefore 3, the value
+nearest the plan, and the partition is still about a third over it; the top
+logic came out at about 15,000 cells, half the plan. With 3 candidates the
+single loaded pseudo-channel reaches 472 column commands per 1000 cycles and
+the mixed trace 37% fill (top bench, commit f19baa1), against 500 and 50 at
+the goals. A window model of the single loaded pseudo-channel gives about 477
+at 3 candidates and 500 at 8.
