@@ -30,14 +30,15 @@ include tools/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
-.PHONY: check-bench early ci model
+.PHONY: check-bench check-bench-level early ci model
 
-# Run the benches of both levels under the sign-off command
+# Run the benches of one level, or both, under the sign-off command
+check-bench-level:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL).bench
+
 check-bench:
-	@for level in $(LEVELS); do \
-	    echo "check-bench: $$level ($(SIGNOFF_CHECKS))"; \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$$level.bench || exit 1; \
-	done
+	$(MAKE) check-bench-level LEVEL=nmci_partition
+	$(MAKE) check-bench-level LEVEL=caracara_nmci
 
 # Hold a placed level's constraints and taps to the limits
 early:
@@ -47,21 +48,9 @@ early:
 model:
 	$(MAKE) -C protocol
 
-# Everything that CI runs, in order
+# Everything that CI runs
 ci: kit
-	$(MAKE) check-bench
-	$(MAKE) synth LEVEL=nmci_partition
-	$(MAKE) layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing
-	$(MAKE) layout-def LEVEL=nmci_partition
-	$(MAKE) check-floorplan LEVEL=nmci_partition
-	$(MAKE) early LEVEL=nmci_partition
-	$(MAKE) partition-views LEVEL=nmci_partition
-	$(MAKE) synth LEVEL=caracara_nmci
-	$(MAKE) layout LEVEL=caracara_nmci LAYOUT_TO=place_repair_timing
-	$(MAKE) layout-def LEVEL=caracara_nmci
-	$(MAKE) check-floorplan LEVEL=caracara_nmci
-	$(MAKE) early LEVEL=caracara_nmci
-	@echo "ci: all steps passed"
+	bash scripts/ci.sh
 
 # Empty the build folder but keep its link
 clean:
