@@ -186,9 +186,11 @@ must keep these rules:
 2. No ``PREA``, ``REFAB`` or ``MISC`` to a shared pseudo-channel.
 3. At most ``4 - UOP_FAW_SHARE`` ``ACT`` commands in any ``tFAW`` cycles on a
    shared pseudo-channel. The interleaver issues at most ``UOP_FAW_SHARE``.
-4. On a shared pseudo-channel, a gap of at least ``2*tRREFD + 2`` cycles with no
-   host ``ACT`` or ``REFPB`` at least once in every ``REFI`` cycles, so that the
-   interleaver can refresh the owned banks.
+4. On a shared pseudo-channel, a gap of at least ``tRP + tRREFD + 2`` cycles
+   (26 with the reset values) in which the host leaves the channel's row slot
+   empty, at least once in every ``REFI`` cycles. A host command of either
+   pseudo-channel of the channel in the row slot breaks the gap. The gap lets
+   the interleaver precharge an open owned bank and refresh it in one gap.
 5. Every spacing rule of the DRAM between its own commands and the micro-op
    commands it sees on ``tsv_cmd``. The interleaver keeps every rule from a
    micro-op command to a later host command.
@@ -266,7 +268,16 @@ The outcome wherever requests meet on one resource:
        counter write clears the counter, and events in that cycle are lost.
    * - ``LEND`` set again while its bank is still being reclaimed
      - The reclaim finishes, ``LEND_IDLE`` does not rise, and the lend-start
-       sequence follows.
+       sequence follows. Every micro-op for the bank that a link accepted
+       before the clear is dropped and counted in ``DROPPED``, and none is
+       issued after the new lend-start.
+   * - Two ``LEND`` writes to one pseudo-channel close together
+     - Each write restarts the flush, so ``LEND_IDLE`` waits for every
+       micro-op accepted before the last write.
+   * - A due refresh and a lend-start or reclaim on one pseudo-channel
+     - The refresh is picked first.
+   * - Activate grant in a phase-0 cycle
+     - It takes a token from the bucket just loaded with ``TOKENS``.
 
 Register map
 ------------

@@ -251,13 +251,13 @@ registers.
      - 450
    * - ``act_request``
      - out
-     - 600 ps to the arbiter at the strip centre and back, then 150 ps from
+     - 585 ps to the arbiter at the strip centre and back, then 165 ps from
        ``act_grant`` to the grant register
      - 750
    * - ``act_grant``
      - in
-     - 130 ps from the request register to the pin, then the 600 ps outside
-     - 730
+     - 130 ps from the request register to the pin, then the 585 ps outside
+     - 715
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 30% of the period
@@ -265,8 +265,11 @@ registers.
 
 Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
 loop leaves the partition 132 ps from the request register's clock to its pin,
-and 152 ps from the grant pin to the grant register, so both registers must
-stand at the south edge. Every input has a minimum delay of 0, and every port
+and 167 ps from the grant pin to the grant register, so both registers must
+stand at the south edge. The grant side was given 15 ps of the top's share
+after the partition's first clock tree, because its grant registers sit near
+the tree's root and are clocked some 50 ps before the mean arrival that the
+budget counts from, which left no setup slack for hold repair (run 005). Every input has a minimum delay of 0, and every port
 has a BUFx4 driver and a 5 fF load. The top's own ports take the budgets of the
 specification's limits, and in scan shift every port takes 30% of the 10 ns
 shift period.

@@ -329,6 +329,12 @@ passing checks: ``LEND_IDLE`` no longer rises for one cycle when a bank is lent
 again during its reclaim (section Ownership of banks sends ``RECLAIMING`` to
 ``LENDING``), and both documents now check rules 1 and 2 in delay stage 1.
 
+The specification and the Interface now carry the proposed changes of F1 to
+F4 and P2 (sections Maintenance, Issue, Activate budget and Reclaim, and rule 4
+of the host contract). Each finding stays open in the sign-off pending list
+until the RTL, the reference model and a testbench run that follows its test
+case agree with it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 52 40

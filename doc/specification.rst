@@ -231,13 +231,17 @@ Each pseudo-channel has one maintenance engine, which works on one bank at a
 time. When it is idle in cycle t, it picks its next task, which starts in cycle
 t+1, from the first of these that applies:
 
-1. Lend-start of the lowest-numbered ``LENDING`` bank, once 12 cycles have
+1. Refresh of the lowest-numbered ``LENT`` bank whose refresh is due.
+2. Lend-start of the lowest-numbered ``LENDING`` bank, once 12 cycles have
    passed since a ``LEND`` bit of the pseudo-channel last rose (so that every
    host command sampled before the lend has left the delay line): with the
    bit set from cycle L on, the task can be picked in cycle L+12.
-2. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
+3. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
    not done.
-3. Refresh of the lowest-numbered ``LENT`` bank whose refresh is due.
+
+A due refresh comes first, because each gap that the host leaves under rule 4
+of the host contract holds one task, and lend-start and reclaim could
+otherwise take every gap of a refresh interval.
 
 A lend-start or reclaim task sends ``PRE`` and then ``REFPB``. A refresh task
 sends ``PRE`` only if the bank is open, then ``REFPB``. A task ends when its
@@ -281,8 +285,8 @@ starts at pseudo-channel 0 after reset. The loser issues nothing. If the two
 choices are for different slots, both issue.
 
 A candidate leaves the window when its ``RD`` or ``WR`` is decided. At the end of
-every cycle, the candidates whose bank is not lent, or whose pseudo-channel
-does not accept, are dropped and counted in ``DROPPED``.
+every cycle, the candidates whose bank is not lent or is ``RECLAIMING``, or whose
+pseudo-channel does not accept, are dropped and counted in ``DROPPED``.
 
 Activate budget
 ---------------
@@ -290,7 +294,10 @@ Activate budget
 The stack-wide budget limits micro-op ``ACT`` commands to ``TOKENS`` per
 ``PERIOD`` cycles. The period phase is 0 in the first cycle the top is out of
 reset and wraps after ``PERIOD - 1``. In a cycle with phase 0, the bucket is
-loaded with ``TOKENS`` and ``budget_expire`` is high.
+loaded with ``TOKENS`` and ``budget_expire`` is high. The bucket holds
+``TOKENS`` during the phase-0 cycle, and that cycle's grant takes from the
+loaded bucket, so that a token left from the previous period is never granted
+into the new one.
 
 A pseudo-channel's request register is set at the end of cycle t when it holds
 no token, receives no grant in cycle t, accepts micro-ops, has no pending
@@ -323,8 +330,11 @@ Reclaim
 -------
 
 Clearing a ``LEND`` bit drops the bank's candidates and its later entries at
-the window. Two more conditions keep an old micro-op from running after the bank
-is lent again. First, the top's copy of ``LEND`` makes the crossbar drop heads
+the window. An entry that lands for a bank in ``RECLAIMING``, and a candidate of
+such a bank, is dropped and counted as for a bank that is not lent, even when
+its ``LEND`` bit has been set again, because it was accepted before the clear.
+Two more conditions keep an old micro-op from running after the bank is lent
+again. First, the top's copy of ``LEND`` makes the crossbar drop heads
 for a bank that is not lent. Second, ``LEND_IDLE`` waits for a flush of every
 micro-op that the links accepted before the clear:
 
@@ -335,12 +345,19 @@ micro-op that the links accepted before the clear:
 2. In the first cycle u in which every link has removed at least its recorded
    count, the marked pseudo-channels are unmarked, and their
    ``ingress_flushed`` bits are high in cycle u+3.
-3. A partition sets its pseudo-channel's flush flag at the end of the cycle
-   before the ``LEND`` write takes effect. When ``ingress_flushed`` is high, it
-   records how many entries of the pseudo-channel have entered its input
-   register. The flush is complete in the first later cycle in which that many
-   entries have landed in or been dropped at the window, and the flag then
-   clears.
+3. Every ``LEND`` write restarts the pseudo-channel's flush. At the end of the
+   cycle before the write takes effect, the partition sets the flush flag and
+   drops any count it holds. From the cycle after the write takes effect, when
+   ``ingress_flushed`` is high, it records how many entries of the
+   pseudo-channel have entered its input register. A pulse in the cycle the
+   write takes effect is ignored, because it answers an older record of the
+   top. The flush is complete in the first later cycle in which the recorded
+   number of entries have landed in or been dropped at the window, and the flag
+   then clears.
+
+With the flush restarted by each write, a bank stays ``RECLAIMING`` until every
+micro-op for it that a link accepted before the clear has landed, so every such
+micro-op is dropped even when the bank is lent again during its reclaim.
 
 Register access
 ---------------

@@ -42,7 +42,7 @@ output_ns = [0.0, 0.750]
 [[timing.port]]
 name = ["act_grant*"]
 modes = ["func"]
-input_ns = [0.0, 0.730]
+input_ns = [0.0, 0.715]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
