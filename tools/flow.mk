@@ -135,3 +135,10 @@ partition-views:
 	    echo "partition-views: $$corner from $(LAYOUT_ODB)"; \
 	    $(call layout_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LAYOUT_ODB),VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(PARTITION_VIEWS))) || exit 1; \
 	done
+	@if [ -f $(LAYOUT_RESULTS)/6_final.gds ]; then \
+	    cp $(LAYOUT_RESULTS)/6_final.gds $(PARTITION_VIEWS)/$(LEVEL).gds; \
+	    echo "partition-views: $(PARTITION_VIEWS)/$(LEVEL).gds from 6_final"; \
+	else \
+	    rm -f $(PARTITION_VIEWS)/$(LEVEL).gds; \
+	    echo "partition-views: no GDS yet, so the top's GDS cannot be merged"; \
+	fi

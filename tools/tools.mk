@@ -13,9 +13,10 @@ SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_DIR = build/synth/$(LEVEL)
 
 # Hardened partition views for the top
+# The top is synthesized on the partition's slow view once the views are written.
 # Without a Liberty view the partition stays a black box, whose pins are timed by guess.
-PARTITION_LIB ?=
-PARTITION_LEF ?=
+PARTITION_LIB ?= $(wildcard $(PARTITION_VIEWS)/nmci_partition_slow.lib)
+PARTITION_LEF ?= $(wildcard $(PARTITION_VIEWS)/nmci_partition.lef)
 SYNTH_BLACKBOXES_nmci_partition =
 SYNTH_BLACKBOXES_caracara_nmci = $(if $(PARTITION_LIB),,nmci_partition)
 
@@ -98,3 +99,86 @@ equiv:
 	} > $$equiv_dir/job.yaml; \
 	echo "equiv: $(LEVEL) in $$equiv_dir"; \
 	cd $$equiv_dir && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+
+# Gate-level runs in the simulator
+# The kit models only the RVT cells. The LVT and SLVT cells that synthesis and
+# repair place are the same functions, so they are simulated with RVT models
+# under their own names, written at run time.
+SIM_THREADS ?= 4
+GATE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+GATE_PARTITION_NETLIST ?= $(abspath build/flow/nmci_partition/work/results/asap7/nmci_partition/$(LAYOUT_VARIANT)/6_final.v)
+GATE_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+GATE_MODELS = $(addprefix $(GATE_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+GATE_FLAVOURS = build/sim_models/asap7_flavours.v
+GATE_NETLISTS = $(GATE_NETLIST) $(if $(filter caracara_nmci,$(LEVEL)),$(GATE_PARTITION_NETLIST))
+GATE_ARGS = $(GATE_NETLISTS) $(addprefix -v ,$(GATE_MODELS) $(GATE_FLAVOURS)) -nospecify
+LEVEL_IS_TOP = $(if $(filter caracara_nmci,$(LEVEL)),1,0)
+LEVEL_SHORT = $(if $(filter caracara_nmci,$(LEVEL)),top,partition)
+
+$(GATE_FLAVOURS): $(KIT_STAMP) scripts/cell_flavours.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_flavours.py --flavours L SL --out $@ $(GATE_MODELS)
+
+# Fail unless the level is known and the simulator is there
+define sim_inputs
+	@if [ -z "$(filter $(LEVEL),$(LEVELS))" ]; then echo "$(1): LEVEL must be one of $(LEVELS), not '$(LEVEL)'" >&2; exit 1; fi
+	@if ! command -v $(POPPY) > /dev/null; then echo "$(1): the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+endef
+
+# Fail unless every netlist of the level exists
+define gate_inputs
+	@for netlist in $(GATE_NETLISTS); do \
+	    if [ ! -f "$$netlist" ]; then echo "$(1): no netlist $$netlist; finish the layout or give GATE_NETLIST (and GATE_PARTITION_NETLIST at the top)" >&2; exit 1; fi; \
+	done
+endef
+
+.PHONY: scan-shift four-state four-state-all
+
+# Shift patterns through every scan chain of a final netlist
+SCAN_DIR = build/scan/$(LEVEL)
+SCAN_CHAINS_nmci_partition = 8
+SCAN_CHAINS_caracara_nmci = 16
+SCAN_LISTING ?= $(LAYOUT_REPORTS)/scan_chains.txt
+
+scan-shift: $(KIT_STAMP) $(GATE_FLAVOURS)
+	$(call sim_inputs,scan-shift)
+	$(call gate_inputs,scan-shift)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: tracing the chains of $(LEVEL) in $(GATE_NETLISTS)"
+	@python3 scripts/scan_chains.py --top $(LEVEL) --chains $(SCAN_CHAINS_$(LEVEL)) \
+	    $(if $(filter caracara_nmci,$(LEVEL)),--partition nmci_partition) $(if $(SCAN_LISTING),--listing $(SCAN_LISTING)) \
+	    --out $(SCAN_DIR)/chains.txt $(GATE_NETLISTS) 2>&1 | tee $(SCAN_DIR)/chains.log
+	@echo "scan-shift: simulating, log $(SCAN_DIR)/scan.log"
+	@start=$$(date +%s); \
+	$(POPPY) sim -f tb/files_scan_$(LEVEL_SHORT).f $(GATE_ARGS) --top scan_shift_tb -G TOP=$(LEVEL_IS_TOP) \
+	    +chains=$(SCAN_DIR)/chains.txt --threads $(SIM_THREADS) --seed $(SIM_SEED) 2>&1 | tee $(SCAN_DIR)/scan.log; \
+	if ! grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log; then echo "scan-shift: $(LEVEL) failed" >&2; exit 1; fi; \
+	echo "scan-shift: $(LEVEL) passed in $$(( $$(date +%s) - start )) s"
+
+# Reset and run a level from X, as RTL or as netlist
+FOUR_STATE_VIEW ?= rtl
+FOUR_STATE_DIR = build/four_state/$(LEVEL)_$(FOUR_STATE_VIEW)
+
+four-state: $(KIT_STAMP) $(if $(filter netlist,$(FOUR_STATE_VIEW)),$(GATE_FLAVOURS))
+	@if [ "$(FOUR_STATE_VIEW)" != rtl ] && [ "$(FOUR_STATE_VIEW)" != netlist ]; then echo "four-state: FOUR_STATE_VIEW must be rtl or netlist" >&2; exit 1; fi
+	$(call sim_inputs,four-state)
+	$(if $(filter netlist,$(FOUR_STATE_VIEW)),$(call gate_inputs,four-state))
+	@if [ "$(FOUR_STATE_VIEW)" = rtl ] && [ ! -f "$(RTL_LIST)" ]; then echo "four-state: the file list $(RTL_LIST) is missing" >&2; exit 1; fi
+	@rm -rf $(FOUR_STATE_DIR)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@echo "four-state: $(LEVEL) $(FOUR_STATE_VIEW), log $(FOUR_STATE_DIR)/four_state.log"
+	@start=$$(date +%s); \
+	$(POPPY) sim -f tb/files_four_state_$(LEVEL_SHORT).f \
+	    $(if $(filter netlist,$(FOUR_STATE_VIEW)),$(GATE_ARGS),-f $(RTL_LIST) -v $(SIM_CELL_MODELS)) \
+	    --top four_state_tb -G TOP=$(LEVEL_IS_TOP) -G NETLIST=$(if $(filter netlist,$(FOUR_STATE_VIEW)),1,0) \
+	    --threads $(SIM_THREADS) --seed $(SIM_SEED) 2>&1 | tee $(FOUR_STATE_DIR)/four_state.log; \
+	if ! grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/four_state.log; then echo "four-state: $(LEVEL) $(FOUR_STATE_VIEW) failed" >&2; exit 1; fi; \
+	echo "four-state: $(LEVEL) $(FOUR_STATE_VIEW) passed in $$(( $$(date +%s) - start )) s"
+
+# Both levels' RTL and the partition's netlist
+four-state-all:
+	$(MAKE) --no-print-directory four-state LEVEL=nmci_partition FOUR_STATE_VIEW=rtl
+	$(MAKE) --no-print-directory four-state LEVEL=caracara_nmci FOUR_STATE_VIEW=rtl
+	$(MAKE) --no-print-directory four-state LEVEL=nmci_partition FOUR_STATE_VIEW=netlist
