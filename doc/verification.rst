@@ -416,3 +416,146 @@ Each line holds one 64-bit record, selected by its top four bits:
        the 36-bit slot pair in 35:0, in cycle order.
    * - 0
      - End of the trace.
+
+Scan shift and reset from X
+---------------------------
+
+Two checks run outside sign-off. The scan shift simulation proves that the
+chains stitched in the layout shift, and that ``tsv_cmd`` stays empty while
+they do. The four-state run proves that the design leaves reset with every
+control output known, although the simulator starts every register as X. Both
+are make targets that print their progress, and both fail when a netlist, a
+file list or the simulator is missing.
+
+Gate-level runs read the netlist with the kit's cell models and the macro model
+``sim/fakeregfile_64x64.sv``, without delays. The kit models only the RVT
+cells, so the LVT and SLVT cells are simulated with the RVT models under their
+own names, which are written to ``build/sim_models/`` at run time. The clock
+tree is part of the netlist, so a race between flops on different branches of
+the tree would show as a failed chain.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+You run it on the final netlist of a level, or on any netlist you name:
+
+.. code-block:: sh
+
+   make scan-shift LEVEL=nmci_partition
+   make scan-shift LEVEL=caracara_nmci
+   make scan-shift LEVEL=caracara_nmci GATE_NETLIST=/path/top.v GATE_PARTITION_NETLIST=/path/partition.v
+
+First ``scripts/scan_chains.py`` traces each chain from ``scan_in[k]`` to
+``scan_out[k]`` through buffers and inverters, and at the top through the
+chains of the partitions, whose own netlist is read for all four instances.
+It prints the length and the number of inversions of every chain and writes
+them to a table for the testbench. It fails on a chain that forks, loops,
+breaks or ends on another port, and on a scan flop that is on no chain. It warns
+of a chain net with more than one driver. The chains are then compared flop by
+flop with the stitching report ``scan_chains.txt`` in the flow's reports.
+
+The testbench ``scan_shift_tb`` then runs both clocks at the shift rate of
+100 MHz with both resets held low, raises ``scan_en`` and shifts into every
+chain a lone 1 among zeros, a lone 0 among ones and 256 pseudo-random bits, 384
+bits in all. The lone bits sit at another place in each chain's pattern, and
+each chain has its own random seed, so that two chains of equal length that
+were swapped cannot pass. Every bit must leave ``scan_out[k]`` exactly one
+chain length after it entered, inverted when the chain has an odd number of
+inversions. The scan flops have only an inverted output, so the inversion count
+is at least the length. While ``scan_en`` is high, ``host_cmd`` carries random
+commands, and ``tsv_cmd`` must carry only empty slots in every cycle, at the
+top's port and at each partition's (design review item DR-15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Variable
+     - Use
+   * - ``GATE_NETLIST``
+     - The level's netlist, by default ``6_final.v`` in the flow's results
+   * - ``GATE_PARTITION_NETLIST``
+     - The partition's netlist, read at the top, by default the partition's
+       ``6_final.v``
+   * - ``SCAN_LISTING``
+     - The stitching report, by default the level's ``scan_chains.txt``.
+       Leave it empty for a netlist from another layout run.
+   * - ``SIM_THREADS``
+     - Threads of the simulator, 4
+
+The run writes ``chains.txt``, ``chains.log`` and ``scan.log`` into
+``build/scan/LEVEL/``. It passes when the log holds ``SCAN PASS``. A failed
+chain is reported with the number of wrong bits and the first of them.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+You run it on the RTL of either level or on the partition's netlist:
+
+.. code-block:: sh
+
+   make four-state LEVEL=nmci_partition
+   make four-state LEVEL=caracara_nmci
+   make four-state LEVEL=nmci_partition FOUR_STATE_VIEW=netlist
+   make four-state-all
+
+The last target runs the first three in turn. The netlist view reads
+``GATE_NETLIST`` as above, and also works at the top with
+``GATE_PARTITION_NETLIST``.
+
+The testbench ``four_state_tb`` holds ``rst_n`` and ``hresetn`` (or the
+partition's ``reset_n``) low for 20 ``ck`` cycles with the host idle, so that
+the delay line, which has no reset, is flushed, and then releases them. It
+idles for 300 cycles, enables pseudo-channel 0, lends its bank group 0 and
+reads ``LEND`` and ``LEND_IDLE`` back, waits 300 cycles for the lend-start
+sequence, and sends 16 micro-ops to that group beside a host ``ACT`` and
+``RD`` on the last channel. It then reads ``STATUS`` and ``DROPPED`` and
+idles for 300 cycles more. The partition bench answers every ``act_request``
+at once and expires the budget every 32 cycles.
+
+Checks start at cycle X+8 at the top, four cycles after the partitions leave
+reset, and in the partition four cycles after the first edge that samples
+``reset_n`` high. The AHB outputs are checked from the fourth ``hclk`` cycle
+after ``hresetn`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Output
+     - Kind
+     - Must be known
+   * - ``tsv_cmd`` opcodes (bits 19:17 and 35:33 of each channel)
+     - control
+     - in every cycle
+   * - ``tsv_cmd``, other bits
+     - data
+     - in every cycle, since an empty slot is all zeros and a command has
+       every field defined
+   * - ``link_ready``
+     - control
+     - in every cycle
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - control
+     - in every ``hclk`` cycle
+   * - ``ahb_hrdata``
+     - data
+     - at the end of every read with an OKAY response
+   * - ``credit_return``, ``pc_accepting``, ``act_request``,
+       ``reg_response``
+     - control
+     - in every cycle
+   * - ``reg_error``
+     - control
+     - with every response
+   * - ``reg_rdata``
+     - data
+     - with every read response
+   * - ``scan_out``
+     - test
+     - low in every cycle, in the RTL only. In a netlist it is the last flop
+       of a chain, which need not have a reset.
+
+The log ``four_state.log`` in ``build/four_state/LEVEL_VIEW/`` ends with a
+table of the samples and unknown samples of each output, and the run passes
+when it holds ``FOUR-STATE PASS``.
