@@ -22,8 +22,16 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(LEVEL)/$(LAYOUT_VARIANT)
 # are free here, so that repair can size them.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
-# laypnr's own settings: seed of the placer, effort
-LAYOUT_TOOL_SETTINGS = PNR_SEED=$(LAYOUT_SEED) PNR_EFFORT=$(LAYOUT_EFFORT)
+# laypnr's own settings: seed of the placer, effort, and the repair on routed
+# wires (repair_routed_timing, a laypnr command) as the hook after detailed routing
+ROUTED_REPAIR_ROUNDS ?= 3
+ROUTED_SETUP_MARGIN ?= 5
+ROUTED_HOLD_MARGIN ?= 15
+LAYOUT_TOOL_SETTINGS = PNR_SEED=$(LAYOUT_SEED) PNR_EFFORT=$(LAYOUT_EFFORT) \
+    POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
+    ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
+    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+    ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
 
 # The partition's views for the top
 PARTITION_VIEWS = build/flow/nmci_partition/views
@@ -142,3 +150,40 @@ partition-views:
 	    rm -f $(PARTITION_VIEWS)/$(LEVEL).gds; \
 	    echo "partition-views: no GDS yet, so the top's GDS cannot be merged"; \
 	fi
+
+# Check a routed stage before sign-off
+# The check's log and its design rule report go to LAYOUT_CHECK_DIR. Point
+# LAYOUT_CHECK_RESULTS at another folder to check a copy of the stage, and
+# LAYOUT_CHECK_SDC at other constraints to check their queries.
+LAYOUT_CHECK_DIR ?= $(LAYOUT_DIR)/checks
+LAYOUT_CHECK_RESULTS ?= $(LAYOUT_RESULTS)
+LAYOUT_CHECK_SDC ?= $(LAYOUT_CHECK_RESULTS)/1_2_yosys.sdc
+.PHONY: check-layout
+check-layout: LAYOUT_ODB = 6_final
+check-layout:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@start=$$(date +%s); \
+	status=0; \
+	$(call layout_script,$(CURDIR)/scripts/check_layout.tcl,$(LAYOUT_ODB),RESULTS_DIR=$(abspath $(LAYOUT_CHECK_RESULTS)) LOG_DIR=$(abspath $(LAYOUT_CHECK_DIR)) REPORTS_DIR=$(abspath $(LAYOUT_CHECK_DIR)) OBJECTS_DIR=$(abspath $(LAYOUT_CHECK_DIR)) LAYOUT_CHECK_SDC=$(abspath $(LAYOUT_CHECK_SDC)) LAYOUT_LOGS=$(LAYOUT_LOGS) LAYOUT_REPORTS=$(LAYOUT_REPORTS)) || status=$$?; \
+	echo "check-layout: $(LEVEL) $(LAYOUT_ODB) took $$(( $$(date +%s) - start )) s, log $(LAYOUT_CHECK_DIR)/check_layout.log"; \
+	exit $$status
+
+# Time the top flat with its partitions, one corner a session
+# Each session reads the final netlists and wire values of both levels, so
+# both must have reached their final stage.
+FLAT_TIMING_DIR ?= build/flow/caracara_nmci/flat
+FLAT_TOP_RESULTS ?= build/flow/caracara_nmci/work/results/asap7/caracara_nmci/$(LAYOUT_VARIANT)
+FLAT_PARTITION_RESULTS ?= build/flow/nmci_partition/work/results/asap7/nmci_partition/$(LAYOUT_VARIANT)
+FLAT_CORNERS ?= slow fast
+.PHONY: flat-timing
+flat-timing: LEVEL = caracara_nmci
+flat-timing:
+	@if [ "$(LEVEL)" != caracara_nmci ]; then echo "flat-timing: times the top, so LEVEL must be caracara_nmci or unset" >&2; exit 1; fi
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
+	    $(call layout_script,$(CURDIR)/scripts/flat_timing.tcl,none,FLAT_CORNER=$$corner FLAT_TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) FLAT_PARTITION_RESULTS=$(abspath $(FLAT_PARTITION_RESULTS)) LOG_DIR=$(abspath $(FLAT_TIMING_DIR)) REPORTS_DIR=$(abspath $(FLAT_TIMING_DIR)) OBJECTS_DIR=$(abspath $(FLAT_TIMING_DIR)) RUN_LOG_NAME_STEM=flat_timing_$$corner) || status=1; \
+	    echo "flat-timing: $$corner took $$(( $$(date +%s) - start )) s, log $(FLAT_TIMING_DIR)/flat_timing_$$corner.log"; \
+	done; \
+	exit $$status
