@@ -20,7 +20,7 @@ export PLATFORM_DIR := $(CURDIR)/build/kit/asap7
 kit:
 	bash scripts/setup_kit.sh
 
-$(KIT_STAMP): scripts/setup_kit.sh
+$(KIT_STAMP): scripts/setup_kit.sh flow/scripts/set_rc.tcl
 	bash scripts/setup_kit.sh
 
 include tools/tools.mk

@@ -34,6 +34,12 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_multicycle_path -setup 10 -to [get_ports scan_out*]
     # Keep the hold check of those paths at the launching edge
     set_multicycle_path -hold 9 -to [get_ports scan_out*]
+    # Drop hold from scan_en to tsv_cmd, whose gates only force empty slots in shift.
+    # Sign-off holds scan_en constant in every mode, and the scan shift simulation
+    # checks that tsv_cmd stays empty while scan_en is high.
+    set_false_path -hold -from [get_ports scan_en] -to [get_ports tsv_cmd*]
+    # Bound scan_en to the bus clock's gates by ten ck cycles, as to the ck flops
+    set_max_delay -from [get_ports scan_en] -to [get_clocks hclk] [expr {10 * $ck_period}]
 } else {
     # Hold scan_en low, since functional timing has no shift paths
     set_case_analysis 0 [get_ports scan_en]

@@ -28,6 +28,10 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_multicycle_path -setup 10 -to [get_ports scan_out*]
     # Keep the hold check of those paths at the launching edge
     set_multicycle_path -hold 9 -to [get_ports scan_out*]
+    # Drop hold from scan_en to tsv_cmd, whose gates only force empty slots in shift.
+    # Sign-off holds scan_en constant in every mode, and the scan shift simulation
+    # checks that tsv_cmd stays empty while scan_en is high.
+    set_false_path -hold -from [get_ports scan_en] -to [get_ports tsv_cmd*]
 } else {
     # Hold scan_en low, since functional timing has no shift paths
     set_case_analysis 0 [get_ports scan_en]
@@ -54,10 +58,10 @@ set_output_delay {*}$ck_outside -max 450 [get_ports {credit_return* pc_accepting
 set_output_delay {*}$ck_outside -min 0 [get_ports {credit_return* pc_accepting*}]
 
 # Activate request and grant
-set_output_delay {*}$ck_outside -max 750 [get_ports act_request*]
+set_output_delay {*}$ck_outside -max 740 [get_ports act_request*]
 set_output_delay {*}$ck_outside -min 0 [get_ports act_request*]
-set_input_delay {*}$ck_outside -max 715 [get_ports act_grant*]
-set_input_delay {*}$ck_outside -min 0 [get_ports act_grant*]
+set_input_delay {*}$ck_outside -max 685 [get_ports act_grant*]
+set_input_delay {*}$ck_outside -min 30 [get_ports act_grant*]
 set_input_delay {*}$ck_outside -max 450 [get_ports {budget_expire ingress_flushed*}]
 set_input_delay {*}$ck_outside -min 0 [get_ports {budget_expire ingress_flushed*}]
 

@@ -251,26 +251,35 @@ registers.
      - 450
    * - ``act_request``
      - out
-     - 585 ps to the arbiter at the strip centre and back, then 165 ps from
+     - 545 ps to the arbiter at the strip centre and back, then 195 ps from
        ``act_grant`` to the grant register
-     - 750
+     - 740
    * - ``act_grant``
      - in
-     - 130 ps from the request register to the pin, then the 585 ps outside
-     - 715
+     - 140 ps from the request register to the pin, then the 545 ps outside
+     - 685
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 30% of the period
      - 273
 
 Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
-loop leaves the partition 132 ps from the request register's clock to its pin,
-and 167 ps from the grant pin to the grant register, so both registers must
-stand at the south edge. The grant side was given 15 ps of the top's share
-after the partition's first clock tree, because its grant registers sit near
-the tree's root and are clocked some 50 ps before the mean arrival that the
-budget counts from, which left no setup slack for hold repair (run 005). Every input has a minimum delay of 0, and every port
-has a BUFx4 driver and a 5 fF load. The top's own ports take the budgets of the
+loop leaves the partition 142 ps from the request register's clock to its pin,
+and 197 ps from the grant pin to the grant register, so both registers must
+stand near the south edge. The partition's share was raised twice after its
+clock trees were built. A grant register is clocked up to 50 ps away from the
+mean arrival that the budget counts from, and the 5% derate costs another 30 ps
+on a path that starts at a port, so with 167 ps the grant side had no setup
+slack left for hold repair (runs 005 and 007). The top's routed loop had 69 ps
+to spare on the partition's views (run 007), of which 40 ps moved inside.
+``act_grant`` also has a minimum delay of 30 ps, because the grant leaves the
+arbiter's register through its grant logic and the strip's wires. The grant
+input feeds the token register, whose other input comes from the issue loop,
+so repair could not pad the grant's hold without breaking setup, and flat
+timing across both levels gave that path 124 ps of hold at the fast corner
+(run 007). The top's timing on the partition's views checks the minimum.
+
+Every other input has a minimum delay of 0, and every port has a BUFx4 driver and a 5 fF load. The top's own ports take the budgets of the
 specification's limits, and in scan shift every port takes 30% of the 10 ns
 shift period.
 
@@ -433,3 +442,115 @@ To see the floorplan check fail, run it on the small case in
 
 It must report six failures: utilization, pin edges, a macro turned outward, a
 pin on M7, the missing scan chains and the unwired ``scan_en``.
+
+Layout checks
+-------------
+
+Two checks read a routed layout before it goes to sign-off. Both run in the
+router on the flow's settings, only read the flow's results, print each figure
+as they go, and exit non-zero with one ``FAIL`` line for each fault.
+
+Routed-layout check
+~~~~~~~~~~~~~~~~~~~
+
+``make check-layout LEVEL=...`` opens the level's final stage (``6_final``)
+with its constraints and its SPEF, and checks the items in the table. It ends
+on a summary line with the counts and the slack, and writes its log and its
+design rule report to ``build/flow/LEVEL/checks`` (``LAYOUT_CHECK_DIR``). It
+takes about 12 s for the top and 30 s for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Fails on
+   * - ``parasitics``
+     - a driver with a load that the SPEF leaves without parasitics, in whole or
+       in part
+   * - ``unconstrained``, ``unclocked``, ``input_delay``, ``output_delay``,
+       ``loops``, ``multiple_clocks``, ``generated_clocks``
+     - each kind of gap that ``check_setup`` reports, over every clock. An input
+       port without a load is counted but not failed, since it has nothing to
+       time
+   * - ``setup``, ``hold``
+     - negative setup or hold slack at the slow or the fast corner
+   * - ``sdc``
+     - a warning or an error while the stage's SDC is read, or while the
+       constraints that the flow was given are read once more
+   * - ``placement``
+     - a fault that ``check_placement`` finds, or an unplaced instance
+   * - ``macros``
+     - a macro outside the core, turned other than R0, MX, MY or R180, or
+       overlapping another
+   * - ``supply``
+     - a supply pin of an instance that is not on its supply net
+   * - ``wiring``
+     - a net of two or more terminals without wires, or one whose wires leave
+       its terminals in separate parts
+   * - ``route_drc``
+     - a violation in the router's report ``5_route_drc.rpt``, or a final count
+       above zero in its log ``5_2_route.log``
+   * - ``final_drc``
+     - a violation that a design rule check of the stage finds, including those
+       that the router does not count as its own
+
+The flow writes the SDC of each stage from the objects that its queries found,
+so a query that matched nothing at the start leaves no trace in
+``6_final.sdc``. The check therefore reads the constraints that the flow was
+given (``1_2_yosys.sdc`` in the results) once more against the final netlist,
+after the timing is done, and fails on every warning they raise. The flow's logs
+are no help here, because only the first stage reads those constraints, and on
+the synthesized netlist.
+
+A row ``layout.DESIGN.ITEM`` in ``signoff/pending``, such as
+``layout.caracara_nmci.setup``, turns the failure of that item into a listed
+miss. The check fails on a listed item that passes, so that the row is removed.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the top flat with its four partitions, one corner a
+session (``FLAT_CORNERS``, slow and fast by default), with only that corner's
+Liberty loaded. It links the top's final netlist over the partition's, reads
+the top's SPEF and then the partition's SPEF once for each copy, the top's
+final SDC and propagated clocks. It prints the setup and hold slack and the
+worst paths across the partitions' edges (the activate loop, ``tsv_cmd``,
+``host_cmd``, the lanes, the credits and the register bus both ways), and
+writes those paths to ``flat_timing_CORNER.rpt`` in
+``build/flow/caracara_nmci/flat`` (``FLAT_TIMING_DIR``). Each corner takes
+about 20 s.
+
+It fails on a missing netlist, SPEF or SDC, on a SPEF that annotates no
+driver, on a driver with a load left without parasitics, on a warning of the
+SDC, and on negative slack. Rows ``flat.CORNER.setup``, ``flat.CORNER.hold``
+and ``flat.CORNER.parasitics`` in ``signoff/pending`` list those misses. Note
+that the final SDC names the slow library in ``set_driving_cell``, so each
+session reads a copy without that name, which it writes beside its report.
+
+Compare the flat figures with those of the top on the partition's abstract
+(``make report-paths LEVEL=caracara_nmci LAYOUT_ODB=6_final``). When the views
+were written from the same partition layout, the worst setup slack of each
+boundary group agreed within 11 ps, but the abstract gave the hold of
+``host_cmd`` up to 7 ps more slack than the flat timing, so a hold margin at
+that boundary is not as safe as it looks. A gap of tens of picoseconds means
+that the top was laid out on views older than the partition's final stage.
+
+Seeing the checks fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+You can point both checks at copies, so that a broken input never touches the
+flow's results:
+
+.. code-block:: sh
+
+   # a misspelled port in a copy of the constraints
+   make check-layout LEVEL=caracara_nmci LAYOUT_CHECK_SDC=$PWD/bad.sdc
+   # a copy of 6_final.odb with a wire deleted, beside links to the other inputs
+   make check-layout LEVEL=caracara_nmci LAYOUT_CHECK_RESULTS=$PWD/copy
+   # a partition folder without its SPEF
+   make flat-timing FLAT_PARTITION_RESULTS=$PWD/copy
+
+The first fails on ``sdc`` with the warning of the port that is not found, the
+second on ``wiring`` with the net that has no wires, and the third before it
+reads anything, naming the missing file.

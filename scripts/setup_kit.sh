@@ -60,6 +60,16 @@ fi
 file_count=$(find "$staging" -type f | wc -l)
 echo "setup_kit: check passed, none of $file_count files names $withdrawn"
 
+# Add the project's wire settings after the platform's
+# The flow sources the platform's setRC.tcl by path in every stage, whatever SET_RC_TCL says.
+# Its text is copied, because synthesis reads the file in a sandbox of the kit's folder.
+[[ -f $root/flow/scripts/set_rc.tcl ]] || fail "flow/scripts/set_rc.tcl is missing"
+echo "setup_kit: appending flow/scripts/set_rc.tcl to setRC.tcl"
+{
+    printf '\n# Appended by scripts/setup_kit.sh from flow/scripts/set_rc.tcl\n'
+    cat "$root/flow/scripts/set_rc.tcl"
+} >> "$staging/setRC.tcl"
+
 # Check that the copy leads nowhere outside itself
 links=$(find "$staging" -type l | wc -l)
 ((links == 0)) || fail "the copy holds $links symbolic links"
@@ -81,6 +91,8 @@ mv "$staging" "$kit_dir"
     for file in "${edited[@]}"; do
         echo "edited ${file#"$staging"/}"
     done
+    echo "appended setRC.tcl"
+
 } > "$stamp"
 echo "setup_kit: $kit_dir holds $file_count files, $(du -sh "$kit_dir" | cut -f1)"
 echo "setup_kit: use PLATFORM_DIR=$kit_dir"

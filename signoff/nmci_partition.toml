@@ -37,12 +37,12 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["act_request*"]
 modes = ["func"]
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.740]
 
 [[timing.port]]
 name = ["act_grant*"]
 modes = ["func"]
-input_ns = [0.0, 0.715]
+input_ns = [0.030, 0.685]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]

@@ -26,6 +26,7 @@ else
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_fast.lib
 endif
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/$(PARTITION_NAME).gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -69,9 +70,17 @@ export SCAN_SKIP_CLOCKS = hclk
 export SCAN_SYNC_PATTERN = stage1
 
 # Clock tree and repair
+# Build the tree of BUFx12 and BUFx8 in RVT. Its wires are estimated on M5
+# (flow/scripts/set_rc.tcl), where they are routed.
+# The partitions' views carry their own insertion delay, which the tree allows for.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Keep 20 ps of hold in hand, for the port budgets' reference register as in the partition
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -50,9 +50,18 @@ export SCAN_THREAD = 0
 export SCAN_SYNC_PATTERN = stage1
 
 # Clock tree and repair
+# Build the tree of BUFx12 and BUFx8 in RVT. Its wires are estimated on M5
+# (flow/scripts/set_rc.tcl), where they are routed.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Keep 25 ps of hold in hand. Sign-off read the grant inputs' hold 19 ps worse
+# than the flow, since it takes the port budgets from another reference
+# register, and flat timing reads a block's hold some 5 ps worse again.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -102,7 +102,9 @@ proc clear_rows {left bottom right top} {
 # Keep the keep-out and its halo free of cells and of routing on every layer
 set outer [list [expr {$keepout_left - $halo}] [expr {$keepout_bottom - $halo}] \
     [expr {$keepout_right + $halo}] [expr {$keepout_top + $halo}]]
-clear_rows {*}$outer
+# Clear the rows below it too, since the rail they share with the halo's first
+# row stops at the obstruction, and cells there would be cut off from VSS.
+clear_rows [lindex $outer 0] [expr {[lindex $outer 1] - 0.54}] [lindex $outer 2] [lindex $outer 3]
 set layers 0
 foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
