@@ -63,7 +63,6 @@ module caracara_nmci (
     logic [3:0]  head_taken;
     logic [3:0]  head_removed;
     logic [6:0]  held_next [4];
-    logic [3:0]  held_next_zero;
 
     for (genvar link = 0; link < 4; link++) begin : g_link
         nmci_link_ingress u_link_ingress (
@@ -79,8 +78,7 @@ module caracara_nmci (
             .head_malformed   (head_malformed[link]),
             .head_pc_select   (head_pc_select[link]),
             .head_bank_select (head_bank_select[link]),
-            .held_next        (held_next[link]),
-            .held_next_zero   (held_next_zero[link])
+            .held_next        (held_next[link])
         );
     end
 
@@ -162,7 +160,6 @@ module caracara_nmci (
         .ck              (ck),
         .reset_n         (top_reset_n),
         .held_next       (held_next),
-        .held_next_zero  (held_next_zero),
         .head_removed    (head_removed),
         .lend_write      (lend_write),
         .lend_pc         (lend_pc),

@@ -37,6 +37,7 @@ module nmci_channel_scheduler #(
     input  logic         budget_expire,
     input  logic [1:0]   flush_busy,
     output logic [31:0]  lend_idle,
+    output logic [31:0]  reclaiming,
     output logic [1:0]   contract_violation,
     output logic [1:0]   refresh_overdue,
     output logic [7:0]   window_drops
@@ -196,6 +197,7 @@ module nmci_channel_scheduler #(
             .act_grant              (act_grant[p]),
             .budget_expire          (budget_expire),
             .lend_idle              (lend_idle[16*p +: 16]),
+            .reclaiming             (reclaiming[16*p +: 16]),
             .contract_violation     (contract_violation[p]),
             .refresh_overdue        (refresh_overdue[p]),
             .window_drops           (window_drops[4*p +: 4])

@@ -4,7 +4,6 @@ module nmci_ingress_fence (
     input  logic        ck,
     input  logic        reset_n,
     input  logic [6:0]  held_next [4],
-    input  logic [3:0]  held_next_zero,
     input  logic [3:0]  head_removed,
     input  logic        lend_write,
     input  logic [4:0]  lend_pc,
@@ -21,6 +20,8 @@ module nmci_ingress_fence (
 
     // Count down and test for zero
     // The zero test uses flags of the count, because the removal comes late.
+    // In the write cycle the test still answers the earlier record, which the
+    // write replaces only from the next cycle.
     always_comb begin
         all_removed = 1'b1;
         for (int link = 0; link < 4; link++) begin
@@ -28,21 +29,23 @@ module nmci_ingress_fence (
             logic owed_one;
             owed_zero = (owed[link] == 7'd0);
             owed_one = (owed[link] == 7'd1);
+            all_removed = all_removed & (owed_zero | (owed_one & head_removed[link]));
             if (lend_write) begin
                 next_owed[link] = held_next[link];
-                all_removed = all_removed & held_next_zero[link];
             end else begin
                 next_owed[link] = owed[link] - {6'd0, head_removed[link] & ~owed_zero};
-                all_removed = all_removed & (owed_zero | (owed_one & head_removed[link]));
             end
         end
     end
 
     // Marked pseudo-channels
+    // The mark of a write in the cycle the earlier record completes is kept.
     logic [31:0] marked;
+    logic [31:0] written;
     logic [31:0] marked_now;
 
-    assign marked_now = marked | ({32{lend_write}} & (32'd1 << lend_pc));
+    assign written = {32{lend_write}} & (32'd1 << lend_pc);
+    assign marked_now = marked | written;
 
     // Delay the flushed set to cycle u+3
     logic [31:0] flushed_first;
@@ -57,8 +60,8 @@ module nmci_ingress_fence (
             ingress_flushed <= 32'd0;
         end else begin
             owed <= next_owed;
-            marked <= all_removed ? 32'd0 : marked_now;
-            flushed_first <= all_removed ? marked_now : 32'd0;
+            marked <= all_removed ? written : marked_now;
+            flushed_first <= all_removed ? marked : 32'd0;
             flushed_second <= flushed_first;
             ingress_flushed <= flushed_second;
         end

@@ -13,8 +13,7 @@ module nmci_link_ingress (
     output logic         head_malformed,
     output logic [31:0]  head_pc_select,
     output logic [15:0]  head_bank_select,
-    output logic [6:0]   held_next,
-    output logic         held_next_zero
+    output logic [6:0]   held_next
 );
 
     // Input register
@@ -246,13 +245,9 @@ module nmci_link_ingress (
     // 64 are held and the macros never overflow. The late transfer and removal
     // only choose among values prepared from the count.
     logic [6:0] held_count;
-    logic       held_zero;
-    logic       held_one;
     logic       held_almost_full;
     logic       held_full;
 
-    assign held_zero = (held_count == 7'd0);
-    assign held_one = (held_count == 7'd1);
     assign held_almost_full = (held_count == 7'd63);
     assign held_full = held_count[6];
 
@@ -265,8 +260,6 @@ module nmci_link_ingress (
             held_next = held_count;
         end
     end
-
-    assign held_next_zero = ~transfer & (held_zero | (held_one & head_removed));
 
     always_ff @(posedge ck) begin
         if (!reset_n) begin

@@ -10,6 +10,7 @@ module nmci_maintenance (
     input  logic        issued_precharge,
     input  logic        issued_refresh,
     output logic [15:0] bank_lent,
+    output logic [15:0] bank_reclaiming,
     output logic [15:0] bank_owned,
     output logic [15:0] lend_idle,
     output logic        task_running,
@@ -46,6 +47,7 @@ module nmci_maintenance (
     // A bank is owned from the cycle its LEND bit takes effect.
     for (genvar b = 0; b < 16; b++) begin : g_state_flags
         assign bank_lent[b] = bank_state[b] == LENT;
+        assign bank_reclaiming[b] = bank_state[b] == RECLAIMING;
         assign bank_owned[b] = bank_state[b] != HOST || lend[b];
         assign lend_idle[b] = bank_state[b] == HOST;
     end
@@ -97,7 +99,7 @@ module nmci_maintenance (
     assign lend_start_any = |lending;
     assign reclaim_any = |reclaim_wanted;
 
-    // Pick the next task while idle
+    // Pick the next task while idle, a due refresh first
     logic       pick_valid;
     logic [1:0] pick_kind;
     logic [3:0] pick_bank;
@@ -107,7 +109,9 @@ module nmci_maintenance (
         pick_kind = TASK_REFRESH;
         pick_bank = refresh_bank;
         if (!task_running) begin
-            if (lend_start_any && start_allowed) begin
+            if (refresh_ready) begin
+                pick_valid = 1'b1;
+            end else if (lend_start_any && start_allowed) begin
                 pick_valid = 1'b1;
                 pick_kind = TASK_LEND_START;
                 pick_bank = bank_number(lend_start_select);
@@ -115,8 +119,6 @@ module nmci_maintenance (
                 pick_valid = 1'b1;
                 pick_kind = TASK_RECLAIM;
                 pick_bank = bank_number(reclaim_select);
-            end else if (refresh_ready) begin
-                pick_valid = 1'b1;
             end
         end
     end

@@ -148,6 +148,7 @@ module nmci_partition #(
     logic [15:0]  land_valid;
     logic [431:0] land_entry;
     logic [7:0]   flush_busy;
+    logic [127:0] reclaiming;
 
     for (genvar l = 0; l < 8; l++) begin : g_pc
         logic [2:0]  arrival_count;
@@ -178,6 +179,7 @@ module nmci_partition #(
             .staged_count    (staged_count),
             .staged_oldest   (staged_oldest),
             .lend            (lend[16*l +: 16]),
+            .reclaiming      (reclaiming[16*l +: 16]),
             .accepting       (accepting[l]),
             .leave_count     (leave_count),
             .credit_return   (credit_return[2*l +: 2]),
@@ -239,6 +241,7 @@ module nmci_partition #(
             .budget_expire      (budget_expire),
             .flush_busy         (flush_busy[2*c +: 2]),
             .lend_idle          (lend_idle[32*c +: 32]),
+            .reclaiming         (reclaiming[32*c +: 32]),
             .contract_violation (contract_violation[2*c +: 2]),
             .refresh_overdue    (refresh_overdue[2*c +: 2]),
             .window_drops       (window_drops[8*c +: 8])

@@ -68,6 +68,7 @@ module nmci_pc_scheduler #(
     input  logic         act_grant,
     input  logic         budget_expire,
     output logic [15:0]  lend_idle,
+    output logic [15:0]  reclaiming,
     output logic         contract_violation,
     output logic         refresh_overdue,
     output logic [3:0]   window_drops
@@ -222,6 +223,7 @@ module nmci_pc_scheduler #(
         .issued_precharge (maintenance_precharge_issued),
         .issued_refresh   (maintenance_refresh_issued),
         .bank_lent        (bank_lent),
+        .bank_reclaiming  (reclaiming),
         .bank_owned       (bank_owned),
         .lend_idle        (lend_idle),
         .task_running     (task_running),
@@ -254,9 +256,11 @@ module nmci_pc_scheduler #(
     );
 
     // Decode the next command of each candidate
-    // A candidate is usable while its bank is lent and LENT and no task works on it.
+    // A candidate is usable while its bank is lent and LENT and no task works on
+    // it, and it stays in the window while its bank is lent and not RECLAIMING.
     logic [CANDIDATES-1:0] lent_now;
     logic [CANDIDATES-1:0] usable;
+    logic [15:0]           bank_kept;
     logic [15:0]           bank_usable;
     logic [CANDIDATES-1:0] is_column;
     logic [CANDIDATES-1:0] is_read;
@@ -264,10 +268,11 @@ module nmci_pc_scheduler #(
     logic [CANDIDATES-1:0] is_precharge;
     logic [CANDIDATES-1:0] is_activate;
 
+    assign bank_kept = lend & ~reclaiming;
     assign bank_usable = lend & bank_lent;
 
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_command
-        assign lent_now[j] = lend[bank[j]];
+        assign lent_now[j] = bank_kept[bank[j]];
         assign usable[j] = bank_usable[bank[j]] & ~(task_running && task_bank == bank[j]);
         assign is_column[j] = bank_open[j] & row_hit[j];
         assign is_read[j] = is_column[j] & ~write[j];
@@ -519,7 +524,7 @@ module nmci_pc_scheduler #(
 
     assign precharge_blocking = pick_activate | (pick_read & rtp_long) | (pick_write & wr_long);
 
-    // Drop the candidates whose bank is not lent or whose pseudo-channel stops
+    // Drop the candidates whose bank is not lent or is RECLAIMING, or whose pseudo-channel stops
     logic [CANDIDATES-1:0] drop;
 
     assign drop = valid & (~lent_now | {CANDIDATES{~accepting}});

@@ -12,6 +12,7 @@ module nmci_reclaim_flush (
 );
 
     logic       recorded;
+    logic       write_effect;
     logic [7:0] remaining;
     logic [7:0] held_count;
 
@@ -20,7 +21,18 @@ module nmci_reclaim_flush (
     // recorded ones are always the oldest and leave first.
     assign held_count = backlog_count + {5'b0, arrival_count};
 
-    // Raise the flag with each LEND write and lower it once the recorded entries have landed
+    // Note the cycle in which a LEND write takes effect
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            write_effect <= 1'b0;
+        end else begin
+            write_effect <= lend_written;
+        end
+    end
+
+    // Restart the flush with each LEND write and end it once the recorded entries have landed
+    // A pulse in the cycle the write takes effect is skipped, because it answers
+    // the top's record of an earlier write.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             busy <= 1'b0;
@@ -28,7 +40,7 @@ module nmci_reclaim_flush (
         end else if (lend_written) begin
             busy <= 1'b1;
             recorded <= 1'b0;
-        end else if (busy && !recorded && ingress_flushed) begin
+        end else if (busy && !recorded && ingress_flushed && !write_effect) begin
             busy <= held_count != 8'd0;
             recorded <= 1'b1;
         end else if (busy && recorded) begin

@@ -9,6 +9,7 @@ module nmci_uop_queue #(
     input  logic [2:0]  staged_count,
     input  logic [53:0] staged_oldest,
     input  logic [15:0] lend,
+    input  logic [15:0] reclaiming,
     input  logic        accepting,
     output logic [1:0]  leave_count,
     output logic [1:0]  credit_return,
@@ -210,9 +211,13 @@ module nmci_uop_queue #(
     assign landing[0] = landed_count != 2'd0;
     assign landing[1] = landed_count == 2'd2;
 
-    // Drop landing entries for banks not lent, or while not accepting
-    assign keep[0] = accepting && lend[land_entry[4:1]];
-    assign keep[1] = accepting && lend[land_entry[31:28]];
+    // Drop landing entries for banks not lent or RECLAIMING, or while not accepting
+    // The masks are combined from registers, and the late bank of the entry selects last.
+    logic [15:0] bank_kept;
+
+    assign bank_kept = lend & ~reclaiming;
+    assign keep[0] = accepting && bank_kept[land_entry[4:1]];
+    assign keep[1] = accepting && bank_kept[land_entry[31:28]];
     assign land_valid = landing & keep;
     assign land_drop_count = {1'b0, landing[0] && !keep[0]} + {1'b0, landing[1] && !keep[1]};
 
