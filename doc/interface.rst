@@ -270,7 +270,8 @@ The outcome wherever requests meet on one resource:
      - The reclaim finishes, ``LEND_IDLE`` does not rise, and the lend-start
        sequence follows. Every micro-op for the bank that a link accepted
        before the clear is dropped and counted in ``DROPPED``, and none is
-       issued after the new lend-start.
+       issued after the new lend-start. So is a micro-op posted after the new
+       write that lands before the reclaim ends, and ``DROPPED`` counts it.
    * - Two ``LEND`` writes to one pseudo-channel close together
      - Each write restarts the flush, so ``LEND_IDLE`` waits for every
        micro-op accepted before the last write.

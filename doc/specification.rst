@@ -333,6 +333,8 @@ Clearing a ``LEND`` bit drops the bank's candidates and its later entries at
 the window. An entry that lands for a bank in ``RECLAIMING``, and a candidate of
 such a bank, is dropped and counted as for a bank that is not lent, even when
 its ``LEND`` bit has been set again, because it was accepted before the clear.
+The state is taken at the start of the cycle, so a micro-op posted after the
+new ``LEND`` write that lands before the reclaim ends is dropped as well.
 Two more conditions keep an old micro-op from running after the bank is lent
 again. First, the top's copy of ``LEND`` makes the crossbar drop heads
 for a bank that is not lent. Second, ``LEND_IDLE`` waits for a flush of every
