@@ -83,7 +83,11 @@
       "+test=refresh",
       "+test=full_queue",
       "+test=registers",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=relend",
+      "+test=lend_overlap",
+      "+test=refresh_gap",
+      "+test=phase0_grant"
     ]
   },
   "spec": "doc/specification.rst",

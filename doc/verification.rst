@@ -72,10 +72,10 @@ own commands and the host contract of the chapter Interface. It sends
 ``ACT``, ``PRE``, ``REFPB``, ``RD`` and ``WR`` to the banks it owns, and
 ``PREA``, ``REFAB``, ``MISC``, ``RDA``, ``WRA`` and reserved column opcodes
 only to pseudo-channels that lend nothing. On a shared pseudo-channel it
-issues at most ``4 - UOP_FAW_SHARE`` activates per ``tFAW`` and leaves a quiet
-gap of ``2*tRREFD + 4`` cycles at least twice per ``REFI``. During such a gap
-the whole channel's row slot stays free, because the rule as written does not
-cover the other pseudo-channel of the channel. After a ``ck`` reset it waits
+issues at most ``4 - UOP_FAW_SHARE`` activates per ``tFAW`` and keeps rule 4:
+a gap of ``tRP + tRREFD + 2`` cycles, from the programmed timing registers, in
+which no host command of either pseudo-channel of the channel takes the row
+slot, starting to owe one after ``REFI/2`` cycles. After a ``ck`` reset it waits
 the longest of ``tRC``, ``tRFC`` and ``tWR`` and sends ``PRE`` and ``REFPB``
 to every bank that was owned before it uses the bank again. A test can insert
 single commands, and marks those that break the contract on purpose, so that
@@ -250,6 +250,36 @@ Top level (``caracara_nmci``)
        lends and reclaims during traffic.
      - DRAM rules, scoreboard
      -
+   * - ``relend``
+     - Bank 5 of a pseudo-channel is cleared and set again before
+       ``LEND_IDLE`` rises, twice: with two micro-ops held in the queue
+       behind a full window and no tokens, and with twelve posted while the
+       clear is performed.
+     - no micro-op command to the bank after the clear, ``DROPPED`` and
+       ``XBAR_DROPPED`` count every micro-op accepted before it, a later
+       micro-op issues
+     -
+   * - ``lend_overlap``
+     - Two ``LEND`` writes to one pseudo-channel, the second clearing bank 5,
+       while a bank-5 micro-op is held on a link behind a full queue, placed
+       3, 2, 1 and 0 cycles before the clear.
+     - ``LEND_IDLE`` stays 0 while the word is held, no bank-5 command,
+       exactly the late micro-ops dropped
+     -
+   * - ``refresh_gap``
+     - ``REFI`` of 64. The host fills every row slot of two channels with
+       ``PRE`` and commands to the other pseudo-channel, but for one gap of
+       exactly ``tRP + tRREFD + 2`` cycles per ``REFI``. Pseudo-channel 6
+       keeps ten lent banks open with micro-ops, pseudo-channel 10 lends four
+       banks while lending and clearing four more twice per ``REFI``.
+     - ``REFRESH_OVERDUE`` stays 0, every lent bank refreshed once per
+       ``16*REFI``, one gap per ``REFI``
+     -
+   * - ``phase0_grant``
+     - ``TOKENS`` of 1, two requests aimed so that one is granted in a
+       phase-0 cycle.
+     - the two ``ACT`` first halves fall in different budget windows
+     -
 
 Every top-level run also prints ``host_latency_cycles`` and ``cycles``.
 
@@ -332,6 +362,16 @@ Each serious finding of the design review is covered as follows.
      - budget check in every top run, partition ``budget``
    * - Partition bench
      - the partition runs above
+
+The protocol model's findings F1 to F4 and P2 (chapter Protocol check) have
+the runs ``relend``, ``lend_overlap``, ``refresh_gap`` and ``phase0_grant``.
+Two limits remain. In ``refresh_gap`` the pseudo-channel with ten open banks
+would also pass with gaps of 16 cycles, because the RTL sends the next
+refresh's ``PRE`` in the same gap as the previous ``REFPB``, so only the
+pseudo-channel that lends and reclaims in a loop is sharp there. And the exact
+race of F2, a pulse for an earlier write arriving in the cycle the later write
+takes effect, could not be reached through the ports; ``lend_overlap`` covers
+the crossbar boundary and the held record instead.
 
 Four further cases have runs of their own: dense but legal host activates
 against the refresh of lent banks (``refresh``), micro-ops queued before a
