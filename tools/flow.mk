@@ -24,8 +24,12 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # laypnr's own settings: seed of the placer, effort, and the repair on routed
 # wires (repair_routed_timing, a laypnr command) as the hook after detailed routing
+# The top aims higher on setup, because its final extraction read the tsv_cmd
+# outputs 16 ps worse than the repair's own (run 008).
 ROUTED_REPAIR_ROUNDS ?= 3
-ROUTED_SETUP_MARGIN ?= 5
+ROUTED_SETUP_MARGIN_nmci_partition = 5
+ROUTED_SETUP_MARGIN_caracara_nmci = 20
+ROUTED_SETUP_MARGIN ?= $(ROUTED_SETUP_MARGIN_$(LEVEL))
 ROUTED_HOLD_MARGIN ?= 15
 LAYOUT_TOOL_SETTINGS = PNR_SEED=$(LAYOUT_SEED) PNR_EFFORT=$(LAYOUT_EFFORT) \
     POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
@@ -93,7 +97,7 @@ layout-clean:
 	if [ $$found = 0 ]; then echo "layout-clean: LAYOUT_FROM must be one of $$stages" >&2; exit 1; fi
 
 # Write a stage's database as DEF for the open tools and sign-off
-LAYOUT_ODB ?= 3_6_place_repair_timing
+LAYOUT_ODB ?= 3_place
 LAYOUT_DEF ?= $(LAYOUT_DIR)/$(LAYOUT_ODB).def
 layout-def:
 	$(call layout_script,$(CURDIR)/flow/scripts/write_def.tcl,$(LAYOUT_ODB),LAYOUT_DEF_OUT=$(abspath $(LAYOUT_DEF)))
@@ -130,8 +134,9 @@ report-congestion:
 	$(call layout_script,$(CURDIR)/scripts/report_congestion.tcl,$(LAYOUT_ODB),)
 
 # Measure flavours, utilization and channels
+SLVT_CAP_PCT ?= 35
 report-slvt:
-	$(call layout_script,$(CURDIR)/scripts/report_slvt.tcl,$(LAYOUT_ODB),)
+	$(call layout_script,$(CURDIR)/scripts/report_slvt.tcl,$(LAYOUT_ODB),SLVT_CAP_PCT=$(SLVT_CAP_PCT))
 
 # Write the partition's LEF and Liberty, one corner a session
 # The views are written from constraints without the driving cell, which would
