@@ -29,8 +29,8 @@ include tools/flow.mk
 # Sign-off command, one level at a time
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
-.PHONY: check-bench check-bench-level early ci model
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: check-bench check-bench-level early ci model signoff
 
 # Run the benches of one level, or both, under the sign-off command
 check-bench-level:
@@ -47,6 +47,17 @@ early:
 # Protocol model checks, outside CI
 model:
 	$(MAKE) -C protocol
+
+# Write the top's bump feed points for IR drop from its routed DEF
+BUMP_DEF ?= build/flow/caracara_nmci/final.def
+.PHONY: power-sources
+power-sources:
+	python3 scripts/bump_sources.py --def $(BUMP_DEF)
+
+# Rebuild both levels to GDS, run the project's checks and the whole sign-off
+# of each level, outside CI
+signoff:
+	bash scripts/signoff_build.sh
 
 # Everything that CI runs
 ci: kit

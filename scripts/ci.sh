@@ -20,16 +20,28 @@ done
 flow_status=0
 for step in \
     "synth LEVEL=nmci_partition" \
-    "layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing" \
-    "layout-def LEVEL=nmci_partition" \
-    "check-floorplan LEVEL=nmci_partition" \
-    "early LEVEL=nmci_partition" \
-    "partition-views LEVEL=nmci_partition" \
+    "layout LEVEL=nmci_partition LAYOUT_TO=finish" \
+    "layout-def LEVEL=nmci_partition LAYOUT_ODB=3_place" \
+    "check-floorplan LEVEL=nmci_partition LAYOUT_ODB=3_place" \
+    "early LEVEL=nmci_partition LAYOUT_ODB=3_place" \
+    "check-layout LEVEL=nmci_partition" \
+    "layout-handoff LEVEL=nmci_partition" \
+    "equiv-final LEVEL=nmci_partition" \
+    "scan-shift LEVEL=nmci_partition" \
+    "four-state LEVEL=nmci_partition FOUR_STATE_VIEW=netlist" \
+    "partition-views LEVEL=nmci_partition LAYOUT_ODB=6_final" \
     "synth LEVEL=caracara_nmci" \
-    "layout LEVEL=caracara_nmci LAYOUT_TO=place_repair_timing" \
-    "layout-def LEVEL=caracara_nmci" \
-    "check-floorplan LEVEL=caracara_nmci" \
-    "early LEVEL=caracara_nmci"; do
+    "layout LEVEL=caracara_nmci LAYOUT_TO=finish" \
+    "layout-def LEVEL=caracara_nmci LAYOUT_ODB=3_place" \
+    "check-floorplan LEVEL=caracara_nmci LAYOUT_ODB=3_place" \
+    "early LEVEL=caracara_nmci LAYOUT_ODB=3_place" \
+    "check-layout LEVEL=caracara_nmci" \
+    "layout-handoff LEVEL=caracara_nmci" \
+    "equiv-final LEVEL=caracara_nmci" \
+    "scan-shift LEVEL=caracara_nmci" \
+    "flat-timing" \
+    "four-state LEVEL=nmci_partition FOUR_STATE_VIEW=rtl" \
+    "four-state LEVEL=caracara_nmci FOUR_STATE_VIEW=rtl"; do
     echo "ci: make $step"
     start=$(date +%s)
     if ! make --no-print-directory $step > build/ci/step.log 2>&1; then
@@ -38,7 +50,7 @@ for step in \
         flow_status=1
         break
     fi
-    grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|check_floorplan: (pass|FAIL|listed|all)|reached|took" build/ci/step.log || true
+    grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|check_floorplan: (pass|FAIL|listed|all)|check_layout: |flat_timing: |SCAN |FOUR-STATE |equiv|reached|took" build/ci/step.log | cut -c1-300 || true
     echo "ci: make $step passed in $(( $(date +%s) - start )) s"
 done
 

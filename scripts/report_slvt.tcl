@@ -100,8 +100,9 @@ foreach west $boxes {
 }
 
 # Hold the flavour share to the cap
-puts [format "report_slvt: SLVT %.1f%% of %d cells, cap 35%%" $slvt_share $total]
-if {$slvt_share > 35.0} {
+set cap $::env(SLVT_CAP_PCT)
+puts [format "report_slvt: SLVT %.1f%% of %d cells, cap %.1f%%" $slvt_share $total $cap]
+if {$slvt_share > $cap} {
     puts "report_slvt: FAIL SLVT share over the cap"
     exit 1
 }

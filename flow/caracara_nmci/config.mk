@@ -53,6 +53,7 @@ export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_grid.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_rails.tcl
 
 # Routing layers
 # The top crosses the partitions on M7 only, and M8 and M9 carry its mesh.

@@ -37,3 +37,4 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid fifos -layers {M4 M5}
+
