@@ -102,9 +102,12 @@ proc clear_rows {left bottom right top} {
 # Keep the keep-out and its halo free of cells and of routing on every layer
 set outer [list [expr {$keepout_left - $halo}] [expr {$keepout_bottom - $halo}] \
     [expr {$keepout_right + $halo}] [expr {$keepout_top + $halo}]]
-# Clear the rows below it too, since the rail they share with the halo's first
-# row stops at the obstruction, and cells there would be cut off from VSS.
-clear_rows [lindex $outer 0] [expr {[lindex $outer 1] - 0.54}] [lindex $outer 2] [lindex $outer 3]
+# Clear two rows below it and four sites to each side too. The rail that the
+# rows below share with the halo's first row stops at the obstruction and would
+# cut their cells off VSS, and a cell's pin against the obstruction breaks the
+# end-of-line keep-out of M1 and M2.
+clear_rows [expr {[lindex $outer 0] - 0.216}] [expr {[lindex $outer 1] - 0.54}] \
+    [expr {[lindex $outer 2] + 0.216}] [lindex $outer 3]
 set layers 0
 foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {

@@ -2,13 +2,14 @@
 
 # Pull the rails' ends back from the keep-out's halo
 # pdngen stops an M1 or M2 rail 18 nm short of the halo's obstruction, inside
-# the layers' 25 nm end-of-line keep-out, so each such end is cut back to 50 nm.
+# the end-of-line keep-out, which reaches 31 nm ahead of a line end, so each
+# such end is cut back to 100 nm from it.
 lassign $::env(KEEPOUT_AREA) keepout_left keepout_bottom keepout_right keepout_top
 set halo $::env(KEEPOUT_HALO)
 set halo_left [ord::microns_to_dbu [expr {$keepout_left - $halo}]]
 set halo_right [ord::microns_to_dbu [expr {$keepout_right + $halo}]]
 set halo_bottom [ord::microns_to_dbu [expr {$keepout_bottom - $halo}]]
-set gap [ord::microns_to_dbu 0.05]
+set gap [ord::microns_to_dbu 0.1]
 set block [ord::get_db_block]
 set trimmed 0
 foreach net_name {VDD VSS} {
