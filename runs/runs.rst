@@ -197,7 +197,65 @@ utilization is measured as the floorplan check measures it.
      - 2,867
      - 25.5%
      - 12.6%
+   * - 007 partition
+     - 2026-12-20
+     - partition
+     - 95,717 cells, commit 8f88ddc
+     - GDS
+     - -0.6
+     - -0.6
+     - -10.0 (sign-off)
+     - 4
+     - 0
+     - 13,397
+     - not measured
+     - not measured
+   * - 007 top
+     - 2026-12-20
+     - top
+     - synthesized on the partition's views
+     - GDS
+     - -64.2
+     - -2008.5
+     - +2.5
+     - 1,459
+     - 0
+     - not measured
+     - not measured
+     - not measured
+   * - 008 partition
+     - 2026-12-20
+     - partition
+     - 90,266 cells, commit 388c8a5
+     - GDS
+     - +10.8
+     - 0
+     - +9.2
+     - 2
+     - 0
+     - 13,845
+     - 67.0%
+     - 6.7%
+   * - 008 top
+     - 2026-12-21
+     - top
+     - 14,738 cells on the partition's views
+     - GDS
+     - +16.6
+     - 0
+     - +16.1
+     - 2,312
+     - 0
+     - 3,852
+     - 30.8%
+     - 23.0%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
-and ``caracara_nmci_place.png`` (run 006), drawn by
-``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` writes.
+and ``caracara_nmci_place.png`` (run 006), and after routing
+``007_*_routed.png`` and ``008_*_routed.png``, drawn by
+``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` or
+``make layout-handoff`` writes. From run 007 on, slack is read on the routed
+database with its extracted wires (``make report-paths LAYOUT_ODB=6_final``),
+overflow counts edges over the adjusted capacity that all still had free
+tracks, and the DRC count is the router's. The cell area of a routed run leaves
+out the fill cells as well as the macros.
