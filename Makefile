@@ -49,10 +49,13 @@ model:
 	$(MAKE) -C protocol
 
 # Write the top's bump feed points for IR drop from its routed DEF
+# The first bump column stands over the link column, whose FIFO macros draw
+# most of the top's own current.
 BUMP_DEF ?= build/flow/caracara_nmci/final.def
+BUMP_ORIGIN_X ?= 8.0
 .PHONY: power-sources
 power-sources:
-	python3 scripts/bump_sources.py --def $(BUMP_DEF)
+	python3 scripts/bump_sources.py --def $(BUMP_DEF) --origin-x $(BUMP_ORIGIN_X)
 
 # Rebuild both levels to GDS, run the project's checks and the whole sign-off
 # of each level, outside CI

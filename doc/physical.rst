@@ -339,6 +339,24 @@ The mesh stops at the keep-out's halo. The drop limit of 3% per rail is split
 as 1.0% inside the partition and 2.0% at the top, with each macro taken at
 2 mW.
 
+The top is fed from a modelled array of microbumps with 16 um pads on a
+43.2 um pitch, VDD and VSS alternating as on a checkerboard. The pitch lies in
+the 40 to 55 um range of HBM base dies and is twice the M9 strap pitch, so
+every pad sits over one VSS and one VDD strap. The first column stands at
+x = 8.0 um, over the link column, whose FIFO macros draw most of the top's own
+current (with it at x = 28.28 um the drop at those macros was 7.5%), and the
+seven rows are centred on the die from y = 9.45 um. Of the 13 x 7 sites, the
+12 whose pads would reach the keep-out's halo are removed, which are the upper
+six of the columns at x = 396.8 and 440.0 um. That leaves 40 VDD and 39 VSS
+bumps. Each bump feeds the IR-drop
+check at points 2 um apart along the M9 strap of its net under the pad,
+because a single point per bump overstates the drop on the thin M9. Run
+``make power-sources`` after every new routed layout of the top. It reads the
+keep-out from the top's layout settings, writes the feed points to
+``signoff/caracara_nmci.power.toml``, which the top's sign-off configuration
+includes, and fails when a net has no M9 wires or a bump has no strap of its
+net under the pad.
+
 Scan
 ----
 

@@ -1,4 +1,4 @@
-include = "signoff/caracara_nmci.limits.toml"
+include = ["signoff/caracara_nmci.limits.toml", "signoff/caracara_nmci.power.toml"]
 design = "designs/caracara_nmci.json"
 
 [files]
