@@ -55,7 +55,9 @@
       "+test=registers",
       "+test=full_queue",
       "+test=budget",
-      "+test=reset"
+      "+test=reset",
+      "+test=ownership",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",
