@@ -22,7 +22,8 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(LEVEL)/$(LAYOUT_VARIANT)
 # are free here, so that repair can size them.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
-# laypnr's own settings: seed of the placer, effort, and the repair on routed
+# laypnr's own settings: seed of the placer, effort, port buffers kept through
+# every repair (set_opt_config -keep_port_buffers), and the repair on routed
 # wires (repair_routed_timing, a laypnr command) as the hook after detailed routing
 # The top aims higher on setup, because its final extraction read the tsv_cmd
 # outputs 16 ps worse than the repair's own (run 008).
@@ -32,6 +33,11 @@ ROUTED_SETUP_MARGIN_caracara_nmci = 20
 ROUTED_SETUP_MARGIN ?= $(ROUTED_SETUP_MARGIN_$(LEVEL))
 ROUTED_HOLD_MARGIN ?= 15
 LAYOUT_TOOL_SETTINGS = PNR_SEED=$(LAYOUT_SEED) PNR_EFFORT=$(LAYOUT_EFFORT) \
+    PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/hooks/keep_port_buffers.tcl \
+    PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/keep_port_buffers.tcl \
+    PRE_CTS_TCL=$(CURDIR)/tools/hooks/keep_port_buffers.tcl \
+    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/keep_port_buffers.tcl \
+    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/keep_port_buffers.tcl \
     POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
     ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
     ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
