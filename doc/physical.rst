@@ -213,9 +213,28 @@ registers, the FIFO macros and the four partitions' clock pins, balanced against
 each partition's own insertion delay as its Liberty gives it. Inside the
 partition the tree starts at the ``ck`` pin in the middle of the south edge, so
 that the south-edge registers of the activate loop are near its root. The
-partition's tree has 287 to 312 ps of insertion delay and 26 ps of skew.
-``hclk`` enters at the east edge and clocks only the AHB slave and its
-synchronizers, which stand in the east half of the strip.
+partition's tree has 312 to 346 ps of insertion delay and 34 ps of skew (run
+008). ``hclk`` enters at the east edge and clocks only the AHB slave and its
+synchronizers, which stand in the east half of the strip, on a tree of its own
+(16 buffers, 24 ps of skew).
+
+Both levels build their trees of ``BUFx12`` and ``BUFx8`` in RVT, with leaf
+clusters of at most 24 sinks within 40 um, routed from M4 up. Clock wires are
+estimated with M5's resistance and capacitance, where the platform's mean of
+all layers would count about 51 ohm/um against M5's 19. The queue and FIFO
+macros hang on the same tree as the registers: at the top their clock pins
+arrive at 490 to 520 ps against 525 to 575 ps at the registers. The top's tree
+reaches the partitions' clock pins at 170 to 230 ps, because each partition's
+Liberty view carries its own insertion delay and the tree is balanced to the
+partitions' registers behind it. Every port of the top therefore sees some
+550 ps of clock latency, and the 5% derate on it costs about 55 ps of hold at
+each port, which hold repair pays for with delay buffers.
+
+After the tree the flow sets ``clock_tree_built``, reads the constraints again,
+so that the port budgets count from the mean arrival of the built tree,
+repairs setup and hold and legalizes. After detailed routing the router repairs
+timing again on the extracted wires, aiming at 5 ps of setup (20 ps at the top)
+and 15 ps of hold, because sign-off extracts with another engine.
 
 Every boundary path between the top and a partition is one cycle from register
 to register. The partition's constraints take the share of each path that lies
@@ -251,13 +270,13 @@ registers.
      - 450
    * - ``act_request``
      - out
-     - 545 ps to the arbiter at the strip centre and back, then 195 ps from
+     - 535 ps to the arbiter at the strip centre and back, then 205 ps from
        ``act_grant`` to the grant register
      - 740
    * - ``act_grant``
      - in
-     - 140 ps from the request register to the pin, then the 545 ps outside
-     - 685
+     - 140 ps from the request register to the pin, then the 535 ps outside
+     - 675
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 30% of the period
@@ -265,13 +284,15 @@ registers.
 
 Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
 loop leaves the partition 142 ps from the request register's clock to its pin,
-and 197 ps from the grant pin to the grant register, so both registers must
-stand near the south edge. The partition's share was raised twice after its
-clock trees were built. A grant register is clocked up to 50 ps away from the
+and 207 ps from the grant pin to the grant register, so both registers must
+stand near the south edge. The partition's share was raised three times after
+its clock trees were built, the last time by 10 ps for the buffer that every
+grant port now keeps (run 009). A grant register is clocked up to 50 ps away from the
 mean arrival that the budget counts from, and the 5% derate costs another 30 ps
 on a path that starts at a port, so with 167 ps the grant side had no setup
 slack left for hold repair (runs 005 and 007). The top's routed loop had 69 ps
-to spare on the partition's views (run 007), of which 40 ps moved inside.
+to spare on the partition's views (run 007), of which 40 ps moved inside, and
+83 ps after that (run 008), of which another 10 ps moved inside.
 ``act_grant`` also has a minimum delay of 30 ps, because the grant leaves the
 arbiter's register through its grant logic and the strip's wires. The grant
 input feeds the token register, whose other input comes from the issue loop,
@@ -398,16 +419,21 @@ database after each stage, so you can start again from the stage that changed.
 
    make kit
    make synth LEVEL=nmci_partition
-   make layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing
-   make partition-views LEVEL=nmci_partition LAYOUT_ODB=3_6_place_repair_timing
-   make synth LEVEL=caracara_nmci \
-       PARTITION_LIB=build/flow/nmci_partition/views/nmci_partition_slow.lib \
-       PARTITION_LEF=build/flow/nmci_partition/views/nmci_partition.lef
-   make layout LEVEL=caracara_nmci LAYOUT_TO=place_repair_timing
+   make layout LEVEL=nmci_partition LAYOUT_TO=finish
+   make layout-handoff LEVEL=nmci_partition
+   make partition-views LEVEL=nmci_partition LAYOUT_ODB=6_final
+   make synth LEVEL=caracara_nmci
+   make layout LEVEL=caracara_nmci LAYOUT_TO=finish
+   make layout-handoff LEVEL=caracara_nmci
+   make power-sources
 
-On this machine the partition takes about 4 minutes from its netlist to the
-placed stage on 8 threads, its views about 1 minute, and the top about 2
-minutes. Synthesis takes half a minute for the partition and 10 s for the top.
+On this machine the partition takes about 10 minutes from its netlist to GDS on
+8 threads, its views about 1 minute, and the top about 5 minutes. Synthesis
+takes under a minute for the partition and 10 s for the top, which reads the
+partition's slow view once it is written. ``layout-handoff`` writes
+``final.def`` and ``final.gds`` for sign-off, and ``partition-views`` writes
+the partition's LEF, one Liberty view a corner, each in a session of its own,
+and a copy of its GDS for the top's merge.
 
 ``LAYOUT_TO`` names the last stage: ``floorplan``, ``place``,
 ``place_repair_timing``, ``cts``, ``grt``, ``route`` or ``finish``. To redo a
@@ -429,7 +455,7 @@ These checks read a stage's database:
 
    * - Command
      - What it does
-   * - ``make check-floorplan LEVEL=... LAYOUT_ODB=3_6_place_repair_timing``
+   * - ``make check-floorplan LEVEL=... LAYOUT_ODB=3_place``
      - Fails on utilization off target, anything in the keep-out or its halo,
        a pin off its edge, a macro that faces away from the logic, signal
        routing above the level's top layer, a broken scan chain, and a

@@ -431,3 +431,30 @@ single loaded pseudo-channel reaches 472 column commands per 1000 cycles and
 the mixed trace 37% fill (top bench, commit f19baa1), against 500 and 50 at
 the goals. A window model of the single loaded pseudo-channel gives about 477
 at 3 candidates and 500 at 8.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 388c8a5, with ``CANDIDATES`` = 3: 90,266 partition
+cells and 14,738 top cells at synthesis. The outlines at freeze follow from the
+utilization targets as the chapter Physical design derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Set by
+   * - ``nmci_partition``
+     - 107.568 x 251.100
+     - 27,010
+     - 62% starting utilization, macro columns
+   * - ``caracara_nmci``
+     - 556.200 x 278.100
+     - 154,679
+     - four partitions, link column, keep-out, 2:1 aspect
+
+After freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The goals ``pc_column_per_kcycle`` and
+``mixed_fill_pct`` are open at freeze.

@@ -42,7 +42,7 @@ output_ns = [0.0, 0.740]
 [[timing.port]]
 name = ["act_grant*"]
 modes = ["func"]
-input_ns = [0.030, 0.685]
+input_ns = [0.030, 0.675]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
