@@ -57,3 +57,19 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset passes a two-flop synchronizer and is then used synchronously"
+
+# Register handshake between hclk and ck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_toggle", "u_register_access.acknowledge_toggle"]
+reason = "each toggle of the register handshake passes a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "the access's address, direction and data are held from the request toggle until the acknowledge returns, and the ck side takes them only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.response_data", "u_register_access.response_error"]
+reason = "the response is held from the acknowledge toggle until the next request, and the hclk side takes it only on the synchronized acknowledge toggle"
