@@ -83,11 +83,7 @@
       "+test=refresh",
       "+test=full_queue",
       "+test=registers",
-      "+test=random +seed=3",
-      "+test=relend",
-      "+test=lend_overlap",
-      "+test=refresh_gap",
-      "+test=phase0_grant"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -185,8 +185,11 @@ Top level (``caracara_nmci``)
      - ``pc_column_per_kcycle``
    * - ``latency``
      - One micro-op in turn to each of the 32 pseudo-channels, idle and with
-       an empty FIFO.
-     - latency 9 cycles for partitions 0 and 1, 10 for 2 and 3
+       an empty FIFO. In the phase-0 part, after the figure and a ``ck``
+       reset, ``TOKENS`` is 1 and two requests are aimed so that one is
+       granted in a phase-0 cycle.
+     - latency 9 cycles for partitions 0 and 1, 10 for 2 and 3. Phase-0
+       part: the two ``ACT`` first halves fall in different budget windows
      - ``idle_pc_latency_cycles``
    * - ``ck_reset``
      - Three resets of the ``ck`` domain alone in mid-traffic. An access
@@ -215,18 +218,35 @@ Top level (``caracara_nmci``)
      - Lend of a bank the host left open after a write, reclaim just after a
        refresh, reclaim with micro-ops queued behind a window that cannot
        issue, re-lend after ``LEND_IDLE``, ``LEND`` set again during a
-       reclaim.
-     - scoreboard, ``LEND_IDLE``, ``DROPPED``
+       reclaim. Then two parts on other pseudo-channels. In the relend part,
+       bank 5 is cleared and set again before ``LEND_IDLE`` rises, twice:
+       with two micro-ops held in the queue behind a full window and no
+       tokens, and with twelve posted while the clear is performed. In the
+       overlap part, two ``LEND`` writes to one pseudo-channel, the second
+       clearing bank 5, meet a bank-5 micro-op held on a link behind a full
+       queue, placed 3, 2, 1 and 0 cycles before the clear.
+     - scoreboard, ``LEND_IDLE``, ``DROPPED``. Relend: no command to the
+       bank after the clear, ``DROPPED`` and ``XBAR_DROPPED`` count every
+       micro-op accepted before it, a later micro-op issues. Overlap:
+       ``LEND_IDLE`` stays 0 while the word is held, no bank-5 command,
+       exactly the late micro-ops dropped
      -
    * - ``refresh``
      - ``REFI`` of 128. Pseudo-channel 2 lends bank group 3 while its host
        activates densely on the other groups. The host keeps the contract gap
        for ``18*REFI`` cycles, then leaves it out until ``REFRESH_OVERDUE``
        is set, then goes quiet. Pseudo-channel 17 is reclaimed before the gap
-       is left out and lends nothing for the rest of the run.
+       is left out and lends nothing for the rest of the run. In the gap
+       part, after every bank is given back, ``REFI`` is 64 and the host
+       fills every row slot of two channels with ``PRE`` and commands to the
+       other pseudo-channel, but for one gap of exactly ``tRP + tRREFD + 2``
+       cycles per ``REFI``. Pseudo-channel 6 keeps ten lent banks open with
+       micro-ops, pseudo-channel 10 lends four banks while lending and
+       clearing four more twice per ``REFI``.
      - refresh interval, ``REFRESH_OVERDUE`` clear after ``14*REFI``
        cycles without the gap and set within ``30*REFI``, no refresh with
-       nothing lent
+       nothing lent. Gap part: ``REFRESH_OVERDUE`` stays 0, every lent bank
+       refreshed once per ``16*REFI``, one gap per ``REFI``
      -
    * - ``full_queue``
      - A queue that cannot issue (no tokens) holds every link back, all
@@ -249,36 +269,6 @@ Top level (``caracara_nmci``)
        pseudo-channel-wide commands, link duty, malformed and unlent words,
        lends and reclaims during traffic.
      - DRAM rules, scoreboard
-     -
-   * - ``relend``
-     - Bank 5 of a pseudo-channel is cleared and set again before
-       ``LEND_IDLE`` rises, twice: with two micro-ops held in the queue
-       behind a full window and no tokens, and with twelve posted while the
-       clear is performed.
-     - no micro-op command to the bank after the clear, ``DROPPED`` and
-       ``XBAR_DROPPED`` count every micro-op accepted before it, a later
-       micro-op issues
-     -
-   * - ``lend_overlap``
-     - Two ``LEND`` writes to one pseudo-channel, the second clearing bank 5,
-       while a bank-5 micro-op is held on a link behind a full queue, placed
-       3, 2, 1 and 0 cycles before the clear.
-     - ``LEND_IDLE`` stays 0 while the word is held, no bank-5 command,
-       exactly the late micro-ops dropped
-     -
-   * - ``refresh_gap``
-     - ``REFI`` of 64. The host fills every row slot of two channels with
-       ``PRE`` and commands to the other pseudo-channel, but for one gap of
-       exactly ``tRP + tRREFD + 2`` cycles per ``REFI``. Pseudo-channel 6
-       keeps ten lent banks open with micro-ops, pseudo-channel 10 lends four
-       banks while lending and clearing four more twice per ``REFI``.
-     - ``REFRESH_OVERDUE`` stays 0, every lent bank refreshed once per
-       ``16*REFI``, one gap per ``REFI``
-     -
-   * - ``phase0_grant``
-     - ``TOKENS`` of 1, two requests aimed so that one is granted in a
-       phase-0 cycle.
-     - the two ``ACT`` first halves fall in different budget windows
      -
 
 Every top-level run also prints ``host_latency_cycles`` and ``cycles``.
@@ -363,14 +353,15 @@ Each serious finding of the design review is covered as follows.
    * - Partition bench
      - the partition runs above
 
-The protocol model's findings F1 to F4 and P2 (chapter Protocol check) have
-the runs ``relend``, ``lend_overlap``, ``refresh_gap`` and ``phase0_grant``.
-Two limits remain. In ``refresh_gap`` the pseudo-channel with ten open banks
-would also pass with gaps of 16 cycles, because the RTL sends the next
-refresh's ``PRE`` in the same gap as the previous ``REFPB``, so only the
-pseudo-channel that lends and reclaims in a loop is sharp there. And the exact
-race of F2, a pulse for an earlier write arriving in the cycle the later write
-takes effect, could not be reached through the ports; ``lend_overlap`` covers
+The protocol model's findings F1 to F4 and P2 (chapter Protocol check) are
+covered by the relend and overlap parts of ``lend_reclaim``, the gap part of
+``refresh`` and the phase-0 part of ``latency``. Two limits remain. In the gap
+part of ``refresh`` the pseudo-channel with ten open banks would also pass
+with gaps of 16 cycles, because the RTL sends the next refresh's ``PRE`` in
+the same gap as the previous ``REFPB``, so only the pseudo-channel that lends
+and reclaims in a loop is sharp there. And the exact race of F2, a pulse for
+an earlier write arriving in the cycle the later write takes effect, could not
+be reached through the ports, so the overlap part of ``lend_reclaim`` covers
 the crossbar boundary and the held record instead.
 
 Four further cases have runs of their own: dense but legal host activates
@@ -599,3 +590,26 @@ after ``hresetn`` rises.
 The log ``four_state.log`` in ``build/four_state/LEVEL_VIEW/`` ends with a
 table of the samples and unknown samples of each output, and the run passes
 when it holds ``FOUR-STATE PASS``.
+
+Mutants and coverage
+--------------------
+
+The sign-off command plants mutants in the RTL and runs every bench run on
+each. In the partition's first whole sign-off run (run 009) the benches caught
+29 of the 30 mutants of the general draw and 19 of the 20 control mutants,
+with one and two mutants found equivalent. Two mutants survived, and each is a
+known weakness of the benches:
+
+* ``accepting`` stuck at 1 in the landing mask of the queue
+  (``accepting && bank_kept[...]``, ``nmci_uop_queue``).
+* ``task_kind == TASK_LEND_START`` stuck at 1 in the maintenance engine
+  (``nmci_maintenance``).
+
+Neither has been shown to be equivalent, so each needs a directed run that
+makes its change visible at the ports.
+
+At the top the benches catch 56.7% of the general draw, which stays open in
+the pending list with its survivors. Line and branch coverage of both levels
+reaches the bar of 90% (runs 009 and the top's coverage run of commit
+fc0e4e3); the partition leaves five lines and branches uncovered, listed in
+the coverage report.
