@@ -58,7 +58,7 @@ set_output_delay {*}$ck_outside -max 450 [get_ports {credit_return* pc_accepting
 set_output_delay {*}$ck_outside -min 0 [get_ports {credit_return* pc_accepting*}]
 
 # Activate request and grant
-set_output_delay {*}$ck_outside -max 740 [get_ports act_request*]
+set_output_delay {*}$ck_outside -max 720 [get_ports act_request*]
 set_output_delay {*}$ck_outside -min 0 [get_ports act_request*]
 set_input_delay {*}$ck_outside -max 675 [get_ports act_grant*]
 set_input_delay {*}$ck_outside -min 30 [get_ports act_grant*]

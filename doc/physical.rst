@@ -270,12 +270,12 @@ registers.
      - 450
    * - ``act_request``
      - out
-     - 535 ps to the arbiter at the strip centre and back, then 205 ps from
+     - 515 ps to the arbiter at the strip centre and back, then 205 ps from
        ``act_grant`` to the grant register
-     - 740
+     - 720
    * - ``act_grant``
      - in
-     - 140 ps from the request register to the pin, then the 535 ps outside
+     - 160 ps from the request register to the pin, then the 515 ps outside
      - 675
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
@@ -283,16 +283,18 @@ registers.
      - 273
 
 Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
-loop leaves the partition 142 ps from the request register's clock to its pin,
+loop leaves the partition 162 ps from the request register's clock to its pin,
 and 207 ps from the grant pin to the grant register, so both registers must
-stand near the south edge. The partition's share was raised three times after
-its clock trees were built, the last time by 10 ps for the buffer that every
-grant port now keeps (run 009). A grant register is clocked up to 50 ps away from the
+stand near the south edge. The partition's share was raised four times after
+its clock trees were built: by 10 ps on the grant side for the buffer that
+every port now keeps, and by 20 ps on the request side, where a request
+register clocked 35 ps after the mean arrival drove its pin through a chain
+of inverters (run 010). A grant register is clocked up to 50 ps away from the
 mean arrival that the budget counts from, and the 5% derate costs another 30 ps
 on a path that starts at a port, so with 167 ps the grant side had no setup
 slack left for hold repair (runs 005 and 007). The top's routed loop had 69 ps
 to spare on the partition's views (run 007), of which 40 ps moved inside, and
-83 ps after that (run 008), of which another 10 ps moved inside.
+83 ps after that (run 008), of which another 30 ps moved inside.
 ``act_grant`` also has a minimum delay of 30 ps, because the grant leaves the
 arbiter's register through its grant logic and the strip's wires. The grant
 input feeds the token register, whose other input comes from the issue loop,

@@ -37,7 +37,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["act_request*"]
 modes = ["func"]
-output_ns = [0.0, 0.740]
+output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name = ["act_grant*"]
