@@ -249,10 +249,49 @@ utilization is measured as the floorplan check measures it.
      - 3,852
      - 30.8%
      - 23.0%
+   * - 009 partition sign-off
+     - 2026-12-21
+     - partition
+     - layout of run 008
+     - whole sign-off
+     - met
+     - 0
+     - met
+     - n/a
+     - deck passed
+     - 13,845
+     - 67.0%
+     - 6.7%
+   * - 010 partition
+     - 2026-12-21
+     - partition
+     - 89,956 cells, commit a541d00
+     - GDS
+     - -25.5
+     - -46.8
+     - +13.4
+     - 1
+     - 0
+     - 13,848
+     - 67.0%
+     - 14.4%
+   * - 010 top
+     - 2026-12-21
+     - top
+     - 14,681 cells on the partition's views
+     - GDS
+     - -2.1
+     - -2.2
+     - +18.8
+     - 1,253
+     - 0
+     - 3,821
+     - 30.7%
+     - 21.3%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
-``007_*_routed.png`` and ``008_*_routed.png``, drawn by
+``007_*_routed.png``, ``008_*_routed.png`` and ``010_*_routed.png``, drawn by
 ``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` or
 ``make layout-handoff`` writes. From run 007 on, slack is read on the routed
 database with its extracted wires (``make report-paths LAYOUT_ODB=6_final``),
