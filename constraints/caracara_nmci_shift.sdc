@@ -34,7 +34,9 @@ set hclk_outside [at_mean_arrival hclk]
 set budget [expr {0.3 * $period}]
 
 # Ports of the ck domain
-set ck_inputs [get_ports {rst_n host_cmd* link_valid* link_uop* scan_en scan_in*}]
+# The resets take no input delay, as in functional mode, since each is bounded
+# from the port by its maximum delay below.
+set ck_inputs [get_ports {host_cmd* link_valid* link_uop* scan_en scan_in*}]
 set ck_outputs [get_ports {tsv_cmd* link_ready* scan_out*}]
 set_input_delay {*}$ck_outside -max $budget $ck_inputs
 set_input_delay {*}$ck_outside -min 0 $ck_inputs
@@ -42,7 +44,7 @@ set_output_delay {*}$ck_outside -max $budget $ck_outputs
 set_output_delay {*}$ck_outside -min 0 $ck_outputs
 
 # Ports of the hclk domain
-set hclk_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set hclk_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set hclk_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$hclk_outside -max $budget $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0 $hclk_inputs
