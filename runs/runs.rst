@@ -288,6 +288,19 @@ utilization is measured as the floorplan check measures it.
      - 3,821
      - 30.7%
      - 21.3%
+   * - 011 top sign-off
+     - 2026-12-21
+     - top
+     - layout between runs 008 and 010
+     - whole sign-off, partial
+     - -516 (scan ports, func)
+     - -2289
+     - met
+     - n/a
+     - not reached
+     - not measured
+     - not measured
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
