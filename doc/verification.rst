@@ -595,21 +595,35 @@ Mutants and coverage
 --------------------
 
 The sign-off command plants mutants in the RTL and runs every bench run on
-each. In the partition's first whole sign-off run (run 009) the benches caught
-29 of the 30 mutants of the general draw and 19 of the 20 control mutants,
-with one and two mutants found equivalent. Two mutants survived, and each is a
-known weakness of the benches:
+each. The partition's runs catch all 30 mutants of the general draw, one of
+them proved equivalent, and 19 of the 20 control mutants. The survivor,
+``task_kind == TASK_LEND_START`` stuck at 1 in the maintenance engine, is
+equivalent: that term is read only while the bank is ``LENDING``, and a
+``LENDING`` bank can carry no task but its lend-start, because a reclaim ends
+only at its own ``REFPB`` before the bank may leave ``RECLAIMING``. A second
+draw (seed 2) caught 28 of 30 and 20 of 20; its two survivors, the queue
+macro's write clock inverted and ``none_open`` stuck at 1, are equivalent in
+zero-delay simulation and unreachable without a broken contract,
+respectively. At the top the benches catch 60% of the general draw, which
+stays open in the pending list with its survivors.
 
-* ``accepting`` stuck at 1 in the landing mask of the queue
-  (``accepting && bank_kept[...]``, ``nmci_uop_queue``).
-* ``task_kind == TASK_LEND_START`` stuck at 1 in the maintenance engine
-  (``nmci_maintenance``).
+Every partition run ends with a sweep that reads the timing registers,
+``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
+pseudo-channel, compares them with the model, then clears ``STATUS`` and
+``DROPPED`` and reads them again. The runs ``ownership`` (every bank
+reclaimed between its lend-start ``PRE`` and ``REFPB``, group reclaims behind
+full queues, pseudo-channels disabled under traffic, single lends under host
+and micro-op traffic) and ``timing`` (five timing settings, a timed
+``tRREFD`` drop, rule 3 with a micro-op share of 0) were added for the
+mutants.
 
-Neither has been shown to be equivalent, so each needs a directed run that
-makes its change visible at the ports.
+Line and branch coverage reaches the bar of 90% at both levels. The
+partition leaves one line and one branch uncovered, the saturation of
+``DROPPED`` at 65,535, which a run would need some 65,000 cycles to reach.
 
-At the top the benches catch 56.7% of the general draw, which stays open in
-the pending list with its survivors. Line and branch coverage of both levels
-reaches the bar of 90% (runs 009 and the top's coverage run of commit
-fc0e4e3); the partition leaves five lines and branches uncovered, listed in
-the coverage report.
+One difference between the RTL and the model is known and left out of the
+runs: when the host breaks rule 1 with an ``ACT`` to a lent bank between a
+refresh task's ``PRE`` and its ``REFPB``, the RTL still sends the ``REFPB``
+into the open bank and the model holds it back. The specification does not
+say which is right after such a contract error; the partition bench keeps
+its rule-1 ``ACT`` away from that window.
