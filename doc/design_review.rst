@@ -146,7 +146,8 @@ the specification was written.
        would reach the stack on ``tsv_cmd``.
      - minor
      - ``tsv_cmd`` is forced to empty slots while ``scan_en`` is high.
-     - The scan shift simulation (not yet written; it follows scan insertion)
+     - The scan shift simulation (``make scan-shift``), which checks every
+       cycle of shift at both levels that ``tsv_cmd`` carries only empty slots
    * - R2-1
      - A pseudo-channel with 8 lent banks and ``UOP_FAW_SHARE`` = 1: the host
        activates its own banks every 6 cycles, within the contract. With

@@ -398,11 +398,11 @@ shift paths, which the layout flow times because it leaves ``scan_en`` free.
    * - Level
      - Chains
    * - Partition
-     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, about 1,780 flops each
+     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,635 or 1,636 flops each
    * - Top
      - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
-       own ``ck`` flops before ``scan_out[4P+m]``
+       own ``ck`` flops and a buffer before ``scan_out[4P+m]``
 
 No chain ends on the first stage of a synchronizer. ASAP7's scan flops have
 only an inverted output, so every chain inverts from flop to flop. The stitching
