@@ -28,6 +28,11 @@ Results
            fail setup/func/SS: -0.516 ns, scan_in[0] to u_partition0/scan_in[0]; 10 of 8634 endpoints miss
            fail output_setup/func/SS: -0.39975 ns, g_link[3].u_link_ingress.g_slot[0].word[29]$_DFFE_PP_/QN to scan_out[2]; 5 of 630 endpoints miss
            fail setup/shift/SS: -3.1138 ns, rst_n to u_reset_sync.u_sync.stage1$_DFF_P_/D; 2 of 8634 endpoints miss
+   PASS  power        4 of 4 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.2663 % (at most 2), 29.9 mV at g_link[1].u_link_ingress.u_fifo_low.u_macro (5.26, 133.104)
+           fail drop/VSS: 3.8244 % (at most 2), 26.8 mV at g_link[1].u_link_ingress.u_fifo_high.u_macro (5.26, 103.104)
 
 Diagnosis and fixes
 -------------------
@@ -52,7 +57,13 @@ scan ports met setup and hold at every corner. The failures, by cause:
 * In shift mode 40 pins, among them the partitions' ``credit_return`` outputs,
   exceed the slew limit of 0.32 ns; functional mode passes on the same pins
   (open, not yet diagnosed).
+* The static drop reaches 4.27% on VDD and 3.82% on VSS at the link column's
+  FIFO macros, against 2.0%, with the bump array from x = 8 um and no
+  partition current counted (the instances sum to 54.5 mW at the typical
+  corner). Each FIFO macro counts its Liberty's 6 mW plus the 2 mW that the
+  limits give it, and the eight macros stand in the 28 um link column at the
+  west edge; a denser upper mesh over the column is the next step (open).
 
-Not reached when this record was written: gate-level runs, power, IR drop,
-DRC, mutants, coverage and the project checks of the whole run. The layout of
+Not reached when this record was written: gate-level runs, DRC, mutants,
+coverage and the project checks of the whole run. The layout of
 run 010 has not had a whole top run.
