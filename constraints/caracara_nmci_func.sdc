@@ -26,14 +26,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Scan enable
 # The layout flow sets SCAN_ENABLE_FREE, so that its repairs also see the shift paths.
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    # Give paths from scan_en and scan_in ten cycles, as in scan shift, since only shifting uses them
-    set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in*}]
+    # Give paths from scan_en ten cycles, as in scan shift, since only shifting uses them
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep the hold check of those paths at the launching edge
-    set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in*}]
-    # Give paths to scan_out ten cycles for the same reason
-    set_multicycle_path -setup 10 -to [get_ports scan_out*]
-    # Keep the hold check of those paths at the launching edge
-    set_multicycle_path -hold 9 -to [get_ports scan_out*]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # scan_in and scan_out keep one cycle and their port budgets, as sign-off
+    # times them in functional mode, where their paths through the scan flops'
+    # data inputs still stand.
     # Drop hold from scan_en to tsv_cmd, whose gates only force empty slots in shift.
     # Sign-off holds scan_en constant in every mode, and the scan shift simulation
     # checks that tsv_cmd stays empty while scan_en is high.

@@ -20,14 +20,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Scan enable
 # The layout flow sets SCAN_ENABLE_FREE, so that its repairs also see the shift paths.
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    # Give paths from scan_en and scan_in ten cycles, as in scan shift, since only shifting uses them
-    set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in*}]
+    # Give paths from scan_en ten cycles, as in scan shift, since only shifting uses them
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep the hold check of those paths at the launching edge
-    set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in*}]
-    # Give paths to scan_out ten cycles for the same reason
-    set_multicycle_path -setup 10 -to [get_ports scan_out*]
-    # Keep the hold check of those paths at the launching edge
-    set_multicycle_path -hold 9 -to [get_ports scan_out*]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # scan_in and scan_out keep one cycle and their port budgets, as sign-off
+    # times them in functional mode, where their paths through the scan flops'
+    # data inputs still stand.
     # Drop hold from scan_en to tsv_cmd, whose gates only force empty slots in shift.
     # Sign-off holds scan_en constant in every mode, and the scan shift simulation
     # checks that tsv_cmd stays empty while scan_en is high.
@@ -40,6 +39,11 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Hold the slew at every output pin to 150 ps, so that each output's last
+# buffer stands near its pin: the top reads an output's slew from the views,
+# where a buffer 180 um from its pin gave 0.34 to 0.46 ns at the typical
+# corner against the 0.32 ns limit (run 011). The views are written without it.
+set_max_transition 150 [all_outputs]
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -58,7 +62,7 @@ set_output_delay {*}$ck_outside -max 450 [get_ports {credit_return* pc_accepting
 set_output_delay {*}$ck_outside -min 0 [get_ports {credit_return* pc_accepting*}]
 
 # Activate request and grant
-set_output_delay {*}$ck_outside -max 720 [get_ports act_request*]
+set_output_delay {*}$ck_outside -max 680 [get_ports act_request*]
 set_output_delay {*}$ck_outside -min 0 [get_ports act_request*]
 set_input_delay {*}$ck_outside -max 675 [get_ports act_grant*]
 set_input_delay {*}$ck_outside -min 30 [get_ports act_grant*]

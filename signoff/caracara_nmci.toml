@@ -1,6 +1,11 @@
 include = ["signoff/caracara_nmci.limits.toml", "signoff/caracara_nmci.power.toml"]
 design = "designs/caracara_nmci.json"
 
+# Give every tool four times the default time-out of a design this size. The
+# constraint audit at the slow corner times each port on its own, some 13 s a
+# port in the partition and 6 s at the top, which takes two to three hours.
+patience = 12
+
 [files]
 synth = "build/synth/caracara_nmci/caracara_nmci.v"
 def = "build/flow/caracara_nmci/final.def"

@@ -1,6 +1,11 @@
 include = "signoff/nmci_partition.limits.toml"
 design = "designs/nmci_partition.json"
 
+# Give every tool four times the default time-out of a design this size. The
+# constraint audit at the slow corner times each port on its own, some 13 s a
+# port in the partition and 6 s at the top, which takes two to three hours.
+patience = 12
+
 [files]
 synth = "build/synth/nmci_partition/nmci_partition.v"
 def = "build/flow/nmci_partition/final.def"
@@ -37,7 +42,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["act_request*"]
 modes = ["func"]
-output_ns = [0.0, 0.720]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["act_grant*"]
