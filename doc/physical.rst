@@ -270,12 +270,12 @@ registers.
      - 450
    * - ``act_request``
      - out
-     - 515 ps to the arbiter at the strip centre and back, then 205 ps from
+     - 475 ps to the arbiter at the strip centre and back, then 205 ps from
        ``act_grant`` to the grant register
-     - 720
+     - 680
    * - ``act_grant``
      - in
-     - 160 ps from the request register to the pin, then the 515 ps outside
+     - 200 ps from the request register to the pin, then the 475 ps outside
      - 675
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
@@ -283,7 +283,7 @@ registers.
      - 273
 
 Of the 882 ps that a cycle leaves after the setup uncertainty, the activate
-loop leaves the partition 162 ps from the request register's clock to its pin,
+loop leaves the partition 202 ps from the request register's clock to its pin,
 and 207 ps from the grant pin to the grant register, so both registers must
 stand near the south edge. The partition's share was raised four times after
 its clock trees were built: by 10 ps on the grant side for the buffer that
@@ -294,7 +294,11 @@ mean arrival that the budget counts from, and the 5% derate costs another 30 ps
 on a path that starts at a port, so with 167 ps the grant side had no setup
 slack left for hold repair (runs 005 and 007). The top's routed loop had 69 ps
 to spare on the partition's views (run 007), of which 40 ps moved inside, and
-83 ps after that (run 008), of which another 30 ps moved inside.
+83 ps after that (run 008), of which another 30 ps moved inside. On the
+layout of run 010 the request side still missed by 25.5 ps, with request
+registers clocked up to 36 ps after the mean arrival, while the top's loop
+kept 82 ps on the partition's views, so another 40 ps moved inside
+(run 012).
 ``act_grant`` also has a minimum delay of 30 ps, because the grant leaves the
 arbiter's register through its grant logic and the strip's wires. The grant
 input feeds the token register, whose other input comes from the issue loop,
@@ -317,7 +321,17 @@ these has a hold check.
 In functional mode ``scan_en`` is held low by case analysis. The layout flow
 leaves it free instead, so that repair sees the shift paths from flop to flop
 and fixes their hold, and gives the paths from ``scan_en`` ten cycles, as in
-scan shift.
+scan shift. ``scan_in`` and ``scan_out`` keep one cycle and their budgets of
+30% of the period in the flow, as sign-off times them in functional mode: the
+paths through the scan flops' data inputs stand whatever ``scan_en`` holds.
+With ten cycles in the flow, the top's chains from its east-edge scan ports to
+the partitions at the west missed by up to 516 ps at sign-off (run 011).
+
+Every partition output has a slew limit of 150 ps in the partition's flow
+constraints, so that repair puts its last buffer near the pin. The top reads
+an output's slew from the partition's views, and buffers standing up to
+180 um from their pins gave 0.34 to 0.46 ns there against the 0.32 ns limit
+(run 011). The views are written without that limit.
 
 Power grid
 ----------
@@ -344,15 +358,15 @@ Power grid
      - M5, M7
    * - M7
      - top
-     - 0.544, 0.16, 8.64, vertical, over the partitions too
+     - 0.544, 0.16, 2.88, vertical, over the partitions too
      - M6 with cuts 78 nm apart
    * - M8
      - top
-     - 1.6, 1.6, 21.6, horizontal
+     - 1.76, 1.48, 6.48, horizontal
      - M7, M9
    * - M9
      - top
-     - 1.6, 1.6, 21.6, vertical; the top's supply pins
+     - 1.96, 1.28, 6.48, vertical; the top's supply pins
      - M8 with cuts 114 nm apart
 
 The macros' supply pins are M4 stripes across their width, which the M5 straps
@@ -362,17 +376,30 @@ The mesh stops at the keep-out's halo. The drop limit of 3% per rail is split
 as 1.0% inside the partition and 2.0% at the top, with each macro taken at
 2 mW.
 
+The link column's eight FIFO macros draw most of the top's own current from a
+28 um strip at the west edge. With M7 straps 8.64 um apart and M8 and M9 straps
+of 1.6 um on a 21.6 um pitch, the drop at those macros was 4.27% on VDD
+(run 011). M8 and M9 carry no signals at the top, so their straps are now wide
+(1.96 um on M9, 1.76 um on M8, whose ends at the keep-out's halo would need
+1 um of space from 1.8 um of width on) on a 6.48 um pitch. M7 carries under 3% of the top's wires, so its
+straps now stand 2.88 um apart. M6 keeps its 4.32 um pitch, because the south
+strip routes on it, and with M6 at 2.16 um global routing overflowed there and
+setup fell to -52 ps (run 012, first top layout). The router's own drop
+analysis of a routed top with the grid rebuilt so, the feed points of the new
+mesh and each partition at its 154 mW, put the drop at 1.70% on VDD and 1.53%
+on VSS, against 5.55% and 4.88% for the old grid.
+
 The top is fed from a modelled array of microbumps with 16 um pads on a
 43.2 um pitch, VDD and VSS alternating as on a checkerboard. The pitch lies in
-the 40 to 55 um range of HBM base dies and is twice the M9 strap pitch, so
-every pad sits over one VSS and one VDD strap. The first column stands at
+the 40 to 55 um range of HBM base dies, and every pad sits over at least two
+VDD and two VSS straps. The first column stands at
 x = 8.0 um, over the link column, whose FIFO macros draw most of the top's own
 current (with it at x = 28.28 um the drop at those macros was 7.5%), and the
 seven rows are centred on the die from y = 9.45 um. Of the 13 x 7 sites, the
 12 whose pads would reach the keep-out's halo are removed, which are the upper
 six of the columns at x = 396.8 and 440.0 um. That leaves 40 VDD and 39 VSS
 bumps. Each bump feeds the IR-drop
-check at points 2 um apart along the M9 strap of its net under the pad,
+check at points 2 um apart along the M9 straps of its net under the pad,
 because a single point per bump overstates the drop on the thin M9. Run
 ``make power-sources`` after every new routed layout of the top. It reads the
 keep-out from the top's layout settings, writes the feed points to

@@ -11,14 +11,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the partitions, M7 crosses the partitions and lands on their M6 supply pins,
 # and the M8 and M9 mesh carries the supply from the bumps. The mesh stops at
 # the keep-out's halo, whose obstructions pdngen keeps clear.
+# The link column's eight FIFO macros draw most of the top's own current in a
+# 28 um strip at the west edge. With M7 at 8.64 um and M8 and M9 straps of
+# 1.6 um at 21.6 um the drop there reached 4.27% (run 011). M8 and M9 carry no
+# signals, so their straps are wide and 6.48 um apart: 1.96 um on M9, and
+# 1.76 um on M8, whose straps end at the keep-out's halo, where a strap end
+# 1.8 um wide or more must keep 1 um from the halo's obstruction. M7 carries under 3% of the top's
+# wires, so its straps stand 2.88 um apart. M6 stays at 4.32 um, since the
+# south strip routes on it: at 2.16 um global routing overflowed there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 2.88 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.76 -spacing 1.48 -pitch 6.48 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.96 -spacing 1.28 -pitch 6.48 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
