@@ -77,7 +77,7 @@
       "+test=single_pc",
       "+test=latency",
       "+test=ck_reset",
-      "+test=hclk_reset",
+      "+test=timing",
       "+test=contract",
       "+test=lend_reclaim",
       "+test=refresh",

@@ -198,11 +198,20 @@ Top level (``caracara_nmci``)
        after the reset, and the host's recovery of the banks that were owned.
      - ``ERROR`` in reset, ``link_ready`` timing, reset values
      -
-   * - ``hclk_reset``
-     - Four resets of the ``hclk`` domain alone, each at another point of a
-       write, and one on an idle bus. Each is followed by a transfer in the
-       first cycle the slave runs.
-     - configuration kept, no access without a transfer
+   * - ``timing``
+     - Every pseudo-channel enabled, under two timing settings far from the
+       reset values, each written while no bank is owned, and 40 tokens per
+       period. First every field of ``SPACING`` and ``tRCD``, ``tRAS``,
+       ``tRTP``, ``tRC``, ``tWR`` and ``tFAW`` at 1, ``tRP`` of 4, ``tRFC``
+       of 5, ``UOP_FAW_SHARE`` of 3 and ``REFI`` of 32, with banks 0x0F0F of
+       every pseudo-channel lent. Then ``tRAS`` of 40, ``tRC`` of 100,
+       ``tRREFD`` of 5 and ``REFI`` of 32, with banks 0xF0F8 lent. The host
+       works on every bank until its lend and on the others after it. The
+       links first carry row misses and writes to every lent bank, then to
+       two banks of each pseudo-channel, switching between two rows, at full
+       rate in the first setting. Every bank of the first setting is
+       reclaimed before the second is written.
+     - scoreboard, no micro-op lost, ``LEND_IDLE``
      -
    * - ``contract``
      - Each host contract rule broken once (rule 1 with ``ACT``, ``RD`` and a
@@ -260,8 +269,12 @@ Top level (``caracara_nmci``)
        of every third pseudo-channel, writes, refused writes (each timing
        field, ``PERIOD`` of 0, read-only registers), unmapped addresses,
        sizes other than a word, unaligned addresses, ``STATUS`` and counter
-       clearing.
-     - register map
+       clearing. Then four resets of the ``hclk`` domain alone, each at
+       another point of a write, and one on an idle bus, each followed by a
+       transfer in the first cycle the slave runs.
+     - register map, configuration kept through an ``hclk`` reset, no access
+       without a transfer, ``HRDATA`` zero from an ``hclk`` reset until the
+       next read
      -
    * - ``random``
      - Seed 3: random timing within the register map (long ``tCCDL`` and
@@ -604,8 +617,19 @@ only at its own ``REFPB`` before the bank may leave ``RECLAIMING``. A second
 draw (seed 2) caught 28 of 30 and 20 of 20; its two survivors, the queue
 macro's write clock inverted and ``none_open`` stuck at 1, are equivalent in
 zero-delay simulation and unreachable without a broken contract,
-respectively. At the top the benches catch 60% of the general draw, which
-stays open in the pending list with its survivors.
+respectively.
+
+At the top the benches catch 21 of the 30 general mutants and 17 of the 20
+control mutants, so the general draw stays open in the pending list with its
+survivors. The run ``timing``, the ``HRDATA`` check after each ``hclk`` reset
+and the full queue on pseudo-channel 25 were added for the top's mutants. Most
+survivors sit in one bank or pseudo-channel of one partition copy and show only
+under a narrow coincidence there, such as a refresh step that finds the
+maintenance engine busy, or a command within ``tRP`` of a ``PRE`` whose count
+had run out. The enable of a lane input clock gate stuck at 1 is equivalent,
+because the captured entry is read only in the cycle after a valid lane. The
+survivor in the flush record needs the race of F2, which the ports do not
+reach.
 
 Every partition run ends with a sweep that reads the timing registers,
 ``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
@@ -627,3 +651,14 @@ refresh task's ``PRE`` and its ``REFPB``, the RTL still sends the ``REFPB``
 into the open bank and the model holds it back. The specification does not
 say which is right after such a contract error; the partition bench keeps
 its rule-1 ``ACT`` away from that window.
+
+A second difference is known at the top and left out of the runs. When
+``rst_n`` falls while the links keep a pseudo-channel busy with
+``UOP_FAW_SHARE`` of 3, the RTL can still put a micro-op ``ACT`` on
+``tsv_cmd`` five and six cycles after ``rst_n`` was sampled low, while the
+model leaves those slots empty (seen in a variant of ``ck_reset`` with
+pseudo-channels 8 to 11 enabled). The interface states when each level leaves
+a ``ck`` reset but not when it enters one: the top enters two cycles before the
+partitions, whose choices in between may still use a token granted before.
+``ck_reset`` keeps its micro-op share at 1 until the specification settles
+the entry.
