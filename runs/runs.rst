@@ -301,10 +301,63 @@ utilization is measured as the floorplan check measures it.
      - not measured
      - not measured
      - not measured
+   * - 012 partition
+     - 2026-12-21
+     - partition
+     - 89,956 cells, commit db5ecf9
+     - GDS
+     - +11.0
+     - 0
+     - +19.1
+     - 11
+     - 0
+     - 13,792
+     - 66.8%
+     - 6.6%
+   * - 012 top
+     - 2026-12-21
+     - top
+     - 14,659 cells on the partition's views, commit 3da81a8
+     - GDS
+     - +22.5
+     - 0
+     - +19.7
+     - 781
+     - 0
+     - 3,628
+     - 29.6%
+     - 23.7%
+   * - 012 partition sign-off
+     - 2026-12-21
+     - partition
+     - layout of 012 partition
+     - whole sign-off
+     - +18.9
+     - 0
+     - +6.7
+     - n/a
+     - deck passed
+     - 13,698
+     - not measured
+     - not measured
+   * - 012 top sign-off
+     - 2026-12-21
+     - top
+     - layout of 012 top
+     - whole sign-off
+     - +30.7
+     - 0
+     - +19.2
+     - n/a
+     - deck passed
+     - 3,530
+     - not measured
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
-``007_*_routed.png``, ``008_*_routed.png`` and ``010_*_routed.png``, drawn by
+``007_*_routed.png``, ``008_*_routed.png``, ``010_*_routed.png`` and
+``012_*_routed.png``, drawn by
 ``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` or
 ``make layout-handoff`` writes. From run 007 on, slack is read on the routed
 database with its extracted wires (``make report-paths LAYOUT_ODB=6_final``),

@@ -1,0 +1,20 @@
+name,figure,value
+caracara_nmci,bench_cycles,5706
+caracara_nmci,bench_host_latency_cycles,12
+caracara_nmci,bench_idle_pc_latency_cycles,10
+caracara_nmci,bench_idle_uops_per_kcycle,4000
+caracara_nmci,bench_mixed_fill_pct,37
+caracara_nmci,bench_pc_column_per_kcycle,472
+caracara_nmci,cell_area_um2,3529.54
+caracara_nmci,core_area_um2,152882
+caracara_nmci,die_area_um2,154679
+caracara_nmci,excepted_endpoints,5656
+caracara_nmci,exceptions,18
+caracara_nmci,hold_slack_ns,0.019219
+caracara_nmci,max_delays_ns,6.727
+caracara_nmci,period_ns,0.909
+caracara_nmci,power_mw,689.939
+caracara_nmci,setup_slack_ns,0.030724
+caracara_nmci,synth_cells,14647
+caracara_nmci,timed_endpoints,18528
+caracara_nmci,wire_length_um,398795
