@@ -18,3 +18,17 @@ caracara_nmci,setup_slack_ns,0.030724
 caracara_nmci,synth_cells,14647
 caracara_nmci,timed_endpoints,18528
 caracara_nmci,wire_length_um,398795
+nmci_partition,bench_cycles,3484
+nmci_partition,bench_host_latency_cycles,12
+nmci_partition,cell_area_um2,13697.6
+nmci_partition,core_area_um2,26240.3
+nmci_partition,die_area_um2,27010.3
+nmci_partition,excepted_endpoints,0
+nmci_partition,exceptions,2
+nmci_partition,hold_slack_ns,0.006704
+nmci_partition,period_ns,0.909
+nmci_partition,power_mw,154.965
+nmci_partition,setup_slack_ns,0.018915
+nmci_partition,synth_cells,89940
+nmci_partition,timed_endpoints,54046
+nmci_partition,wire_length_um,627387
