@@ -430,7 +430,9 @@ logic came out at about 15,000 cells, half the plan. With 3 candidates the
 single loaded pseudo-channel reaches 472 column commands per 1000 cycles and
 the mixed trace 37% fill (top bench, commit f19baa1), against 500 and 50 at
 the goals. A window model of the single loaded pseudo-channel gives about 477
-at 3 candidates and 500 at 8.
+at 3 candidates and 500 at 8. The bench at other counts (run 014) reaches 500
+columns from 6 candidates on and 51% fill at 8, for 109,981 partition cells
+at 8, about 4,000 cells a candidate.
 
 RTL freeze
 ~~~~~~~~~~

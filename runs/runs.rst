@@ -353,14 +353,44 @@ utilization is measured as the floorplan check measures it.
      - 3,530
      - not measured
      - not measured
+   * - 013 partition sign-off
+     - 2026-12-21
+     - partition
+     - layout of 012 partition, rebuilt
+     - whole sign-off, PASS
+     - +18.9
+     - 0
+     - +6.7
+     - n/a
+     - deck passed
+     - 13,698
+     - not measured
+     - not measured
+   * - 013 top sign-off
+     - 2026-12-21
+     - top
+     - layout of 012 top, rebuilt
+     - whole sign-off
+     - +30.7
+     - 0
+     - +19.2
+     - n/a
+     - deck passed
+     - 3,530
+     - not measured
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
 ``007_*_routed.png``, ``008_*_routed.png``, ``010_*_routed.png`` and
-``012_*_routed.png``, drawn by
+``012_*_routed.png`` (run 013 rebuilt the same layouts and drew the same
+pictures), drawn by
 ``scripts/layout_picture.sh`` from the DEF that ``make layout-def`` or
 ``make layout-handoff`` writes. From run 007 on, slack is read on the routed
 database with its extracted wires (``make report-paths LAYOUT_ODB=6_final``),
 overflow counts edges over the adjusted capacity that all still had free
 tracks, and the DRC count is the router's. The cell area of a routed run leaves
 out the fill cells as well as the macros.
+
+Run 014 is no layout run: it measures the top's performance goals at other
+values of ``CANDIDATES`` with the bench alone.
