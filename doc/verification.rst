@@ -233,12 +233,23 @@ Top level (``caracara_nmci``)
        tokens, and with twelve posted while the clear is performed. In the
        overlap part, two ``LEND`` writes to one pseudo-channel, the second
        clearing bank 5, meet a bank-5 micro-op held on a link behind a full
-       queue, placed 3, 2, 1 and 0 cycles before the clear.
+       queue, placed 3, 2, 1 and 0 cycles before the clear. In the landing
+       part, with ``tRREFD`` of 1, an entry for closed bank 2 of
+       pseudo-channel 24 lands in the cycle of a lend-start ``REFPB`` to
+       bank 8, while a token is held that a host ``ACT`` keeps bank 4 from
+       using. In the race part, two holders with full queues each keep one
+       word on a link, and a contract error drops the first in cycle R of
+       the second ``LEND`` write to pseudo-channel 5, so that the flush
+       record of the first write, which cleared bank 1, completes in that
+       very cycle.
      - scoreboard, ``LEND_IDLE``, ``DROPPED``. Relend: no command to the
        bank after the clear, ``DROPPED`` and ``XBAR_DROPPED`` count every
        micro-op accepted before it, a later micro-op issues. Overlap:
        ``LEND_IDLE`` stays 0 while the word is held, no bank-5 command,
-       exactly the late micro-ops dropped
+       exactly the late micro-ops dropped. Landing: the bank 2 micro-op
+       issues. Race: the write is performed in the cycle the bench
+       predicted, ``LEND_IDLE[1]`` stays 0 while the word on the other
+       link is held
      -
    * - ``refresh``
      - ``REFI`` of 128. Pseudo-channel 2 lends bank group 3 while its host
@@ -251,11 +262,21 @@ Top level (``caracara_nmci``)
        other pseudo-channel, but for one gap of exactly ``tRP + tRREFD + 2``
        cycles per ``REFI``. Pseudo-channel 6 keeps ten lent banks open with
        micro-ops, pseudo-channel 10 lends four banks while lending and
-       clearing four more twice per ``REFI``.
+       clearing four more twice per ``REFI``. In the corner part, ``REFI``
+       of 1 first steps the pointer over banks 3 and 4 of pseudo-channel 12
+       in consecutive cycles. Then, side by side: micro-op misses beside
+       host activates in bank group 0 of pseudo-channel 10, with ``tRRDL``
+       as the ``ck`` reset left it; reads queued during the lend-start of
+       bank 2 of pseudo-channel 30, with ``tRFC`` of 5; a host ``REFPB``
+       sent with a micro-op for another, closed bank (pseudo-channels 26
+       and 7); and on pseudo-channel 16, two entries for bank 4, a miss and
+       a hit, that land together while bank 0 is precharged.
      - refresh interval, ``REFRESH_OVERDUE`` clear after ``14*REFI``
        cycles without the gap and set within ``30*REFI``, no refresh with
        nothing lent. Gap part: ``REFRESH_OVERDUE`` stays 0, every lent bank
-       refreshed once per ``16*REFI``, one gap per ``REFI``
+       refreshed once per ``16*REFI``, one gap per ``REFI``. Corner part:
+       both banks of pseudo-channel 12 refreshed in every round of the
+       pointer, no micro-op lost
      -
    * - ``full_queue``
      - A queue that cannot issue (no tokens) holds every link back, all
@@ -367,15 +388,15 @@ Each serious finding of the design review is covered as follows.
      - the partition runs above
 
 The protocol model's findings F1 to F4 and P2 (chapter Protocol check) are
-covered by the relend and overlap parts of ``lend_reclaim``, the gap part of
-``refresh`` and the phase-0 part of ``latency``. Two limits remain. In the gap
-part of ``refresh`` the pseudo-channel with ten open banks would also pass
-with gaps of 16 cycles, because the RTL sends the next refresh's ``PRE`` in
-the same gap as the previous ``REFPB``, so only the pseudo-channel that lends
-and reclaims in a loop is sharp there. And the exact race of F2, a pulse for
-an earlier write arriving in the cycle the later write takes effect, could not
-be reached through the ports, so the overlap part of ``lend_reclaim`` covers
-the crossbar boundary and the held record instead.
+covered by the relend, overlap and race parts of ``lend_reclaim``, the gap part
+of ``refresh`` and the phase-0 part of ``latency``. The race part reaches the
+exact race of F2, a pulse for an earlier write arriving in the cycle the later
+write takes effect, because the bench predicts cycle R of a write and times
+the contract error that drops the last word of the earlier record. One limit
+remains. In the gap part of ``refresh`` the pseudo-channel with ten open banks
+would also pass with gaps of 16 cycles, because the RTL sends the next
+refresh's ``PRE`` in the same gap as the previous ``REFPB``, so only the
+pseudo-channel that lends and reclaims in a loop is sharp there.
 
 Four further cases have runs of their own: dense but legal host activates
 against the refresh of lent banks (``refresh``), micro-ops queued before a
@@ -619,17 +640,44 @@ macro's write clock inverted and ``none_open`` stuck at 1, are equivalent in
 zero-delay simulation and unreachable without a broken contract,
 respectively.
 
-At the top the benches catch 21 of the 30 general mutants and 17 of the 20
-control mutants, so the general draw stays open in the pending list with its
-survivors. The run ``timing``, the ``HRDATA`` check after each ``hclk`` reset
-and the full queue on pseudo-channel 25 were added for the top's mutants. Most
-survivors sit in one bank or pseudo-channel of one partition copy and show only
-under a narrow coincidence there, such as a refresh step that finds the
-maintenance engine busy, or a command within ``tRP`` of a ``PRE`` whose count
-had run out. The enable of a lane input clock gate stuck at 1 is equivalent,
-because the captured entry is read only in the cycle after a valid lane. The
-survivor in the flush record needs the race of F2, which the ports do not
-reach.
+At the top the benches catch 28 of the 30 general mutants and 18 of the 20
+control mutants. The run ``timing``, the ``HRDATA`` check after each ``hclk``
+reset and the full queue on pseudo-channel 25 were added for the top's
+mutants, and later the landing and race parts of ``lend_reclaim`` and the
+corner part of ``refresh``. Most of the mutants that these parts catch sit in
+one bank or pseudo-channel of one partition copy and show only under a narrow
+coincidence there, which each part sets up on that bank: a refresh step that
+finds the maintenance engine busy, a ``REFPB`` closely followed by an ``ACT``,
+an entry that lands while the pseudo-channel issues a command, ``tRRDL`` after
+a ``ck`` reset in partition 1, and the flush race of F2. The top bench already
+holds the twelve runs that sign-off allows, so the parts extend existing runs.
+They add 1,951 cycles, 1.9% of the cycles of all runs. The landing and race parts rest on
+fixed pipeline latencies. The race part fails if cycle R differs from its
+prediction, but the landing part checks only that its micro-op issues, so a
+change of latency would stop it from reaching its case without failing.
+
+Both remaining general survivors are equivalent. The enable of a lane input
+clock gate stuck at 1 is one, because the captured entry is read only in the
+cycle after a valid lane. The other drops bit 18 of the word that the output
+buffer of link 2 takes from its input register as the second new word, on the
+path into slot 0. Slot 0 never takes that word: it is the first free slot
+exactly when it is not kept, so it takes the kept word or the first new word,
+and synthesis turns that path's select into the kept flag, which the outer
+select then overrides.
+
+Two control mutants survive. In one, a host ``ACT`` of bank 7 of
+pseudo-channel 29 does not load the bank's ``tRC`` count. It shows only when
+the bank is lent right after that ``ACT`` and a micro-op ``ACT`` follows the
+lend-start within ``tRC``. That needs a ``tRC`` longer than ``tRAS``, the
+``LEND`` write, the 12-cycle wait, ``tRP`` and ``tRFC`` together, and no run
+has such a case yet. The other inverts the compare that loads the
+``REFPB`` wait of the latest bank when a host ``REFAB`` leaves, on
+pseudo-channel 2. The running wait can exceed the new value there only when
+``SPACING`` has just lowered ``tRREFD``, and the wait of the other banks,
+which every ``REFPB`` also obeys, is loaded with at least the new value. A
+difference therefore needs a ``REFAB`` on a shared pseudo-channel within a few
+cycles of a ``SPACING`` write, which breaks rule 2 of the host contract and the
+software sequence.
 
 Every partition run ends with a sweep that reads the timing registers,
 ``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
@@ -659,6 +707,10 @@ A second difference is known at the top and left out of the runs. When
 model leaves those slots empty (seen in a variant of ``ck_reset`` with
 pseudo-channels 8 to 11 enabled). The interface states when each level leaves
 a ``ck`` reset but not when it enters one: the top enters two cycles before the
-partitions, whose choices in between may still use a token granted before.
+partitions, whose choices in between may still use a token granted before. The
+model gates each activate grant by the top's running state, while the RTL's
+activate budget gates its grants only by the partitions' running state, so in
+the first cycle after the top's reset it can still grant a token. The same
+difference showed in ``ck_reset`` itself with 6 candidates (run 014).
 ``ck_reset`` keeps its micro-op share at 1 until the specification settles
 the entry.
