@@ -104,3 +104,53 @@ Every figure equals run 012's: setup +30.7 ps and hold +19.2 ps on the
 partition's views, 690 mW, 372,810 cells over all levels, coverage 99.8% of
 lines and 98.0% of branches, 21 of 30 general and 17 of 20 control mutants.
 The top's rows in ``runs/signoff.csv`` came out unchanged.
+
+Top sign-off on the new bench
+-----------------------------
+
+The top's whole run was repeated on the same layout with the bench of commit
+621b013, whose new parts of ``lend_reclaim`` and ``refresh`` catch seven more
+general mutants, and with the pending rows for ``levels`` and the top's
+mutants removed.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, parasitics, crossings, macros,
+         electrical, slack, corners, coverage, rtl, bench, power, gatesim, routing, ir, lvs,
+         clocks, constrained, exceptions, sdc, mutants, drc, levels
+   mutants     all: 93 % (at least 85), 28 of 30 caught; control: 90 % (at least 70), 18 of 20
+   OPEN  goals        bench_pc_column_per_kcycle 472 (at least 500); bench_mixed_fill_pct 37 (at least 50)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN caracara_nmci (not signed off): 28 passed; open: goals
+
+The run took 63 minutes. The bench's twelve runs take 31.6 s together in RTL
+simulation, under the 40 s that sign-off asks for, and pass in the gate-level
+runs of both netlists. Every other figure, and the top's rows in
+``runs/signoff.csv``, came out as in the first top run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 012
+     - Run 013, first top run
+     - Run 013, new bench
+   * - Partition verdict
+     - FAIL (audit time-out, no record)
+     - PASS
+     - PASS
+   * - Top verdict
+     - FAIL (levels)
+     - FAIL (stale pending row)
+     - OPEN (goals)
+   * - Top mutants, general and control
+     - 18 of 30, 17 of 20
+     - 21 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - Top IR drop, VDD
+     - 1.995%
+     - 1.995%
+     - 1.995%
+
+Not run in this record: a layout with any change, and the protocol model
+checks.

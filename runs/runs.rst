@@ -379,6 +379,19 @@ utilization is measured as the floorplan check measures it.
      - 3,530
      - not measured
      - not measured
+   * - 013 top sign-off, new bench
+     - 2026-12-21
+     - top
+     - layout of 012 top, rebuilt
+     - whole sign-off, OPEN
+     - +30.7
+     - 0
+     - +19.2
+     - n/a
+     - deck passed
+     - 3,530
+     - not measured
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
