@@ -196,8 +196,10 @@ must keep these rules:
    micro-op command to a later host command.
 6. After a reset of the ``ck`` domain, every bank is the host's again. Before
    it commands a bank that was owned, the host waits the longest of its
-   programmed ``tRC``, ``tRFC`` and ``tWR`` after the reset began, then sends
-   ``PRE`` and ``REFPB`` to that bank.
+   programmed ``tRC``, ``tRFC``, ``tWR`` and ``tFAW``, counted from the
+   cycle in which it asserts ``rst_n``, and keeps rules 1 to 3 as they stood
+   before the reset until then. It then sends ``PRE`` and ``REFPB`` to that
+   bank before any other command.
 
 Rules 1 and 2 are checked for each host command in the cycle after it is
 sampled (when it is in the first delay stage), against the ownership in force in
@@ -213,8 +215,15 @@ Software sequence
 To lend banks, stop the host from using them, write ``LEND``, and start the
 compute units. With the reset ``tWTRL`` of 12, above the horizon, micro-op
 writes go only to bank groups that are lent whole, so lend whole groups to units
-that write. ``UOP_FAW_SHARE`` of 0 stops every micro-op ``ACT``. The interleaver first precharges and refreshes each newly lent
-bank (the lend-start sequence) before any micro-op reaches it.
+that write. ``UOP_FAW_SHARE`` of 0 stops every micro-op ``ACT``. The
+interleaver first precharges and refreshes each newly lent bank (the
+lend-start sequence) before any micro-op reaches it.
+
+The interleaver times each rule from a host command with the timing registers
+in force when the command leaves, so the registers must hold the DRAM's
+values before the host commands that precede a lend. After a ``ck`` reset,
+program the timing registers first, and wait 256 cycles after the reset ends
+or after any timing-register write before the next ``LEND`` write.
 
 To reclaim banks, stop the compute units from posting micro-ops to them, clear
 their ``LEND`` bits, and poll ``LEND_IDLE``. When it reads 1 for a bank, the
@@ -460,6 +469,17 @@ synchronously. Either may be asserted alone.
 
    * - Event
      - Behaviour
+   * - Start of ``ck`` reset
+     - Let edge Y be the first ``ck`` edge at which ``rst_n`` is sampled low by
+       the synchronizer's first flop. The top is in reset from cycle Y+2 and
+       the partitions from cycle Y+4. ``link_ready`` is low from cycle Y+2,
+       and every AHB transfer performed from cycle Y+2 gets ERROR. A partition
+       register write performed before Y+2 whose effect falls in cycle Y+4 or
+       later is lost with the rest of the configuration.
+       The activate budget grants nothing from cycle Y+2. A micro-op ``ACT``
+       can still be decided in cycles Y+2 and Y+3 with a token granted
+       before, and other micro-op commands until the partitions enter
+       reset.
    * - ``ck`` domain in reset
      - Host commands keep passing from ``host_cmd`` to ``tsv_cmd`` with the
        12-cycle delay; the delay line has no reset. No micro-op command is
@@ -475,6 +495,13 @@ synchronously. Either may be asserted alone.
        the synchronizer's first flop. The top leaves reset in cycle X+2 and the
        partitions in cycle X+4. ``link_ready`` can first be high in cycle X+3.
        A transfer in that cycle is taken.
+   * - After ``ck`` reset
+     - With F = X+4 the partitions' first cycle out of reset, the interleaver
+       decides no ``PRE`` before cycle F+63 and no ``ACT`` or ``REFPB``
+       before cycle F+255, so every rule from a command that left in cycle F
+       or earlier has expired, for any value the timing registers held
+       before the reset. Every bank is the host's, and host contract rule 6
+       applies to banks that were owned.
 
 Partition ports
 ---------------

@@ -373,8 +373,11 @@ The macros' supply pins are M4 stripes across their width, which the M5 straps
 above cross. The cuts between M6 and M7 stand 78 nm apart and those between M8
 and M9 114 nm apart, because the default arrays break the deck's via spacing.
 The mesh stops at the keep-out's halo. The drop limit of 3% per rail is split
-as 1.0% inside the partition and 2.0% at the top, with each macro taken at
-2 mW.
+as 0.8% inside the partition and 2.2% at the top, because the drops of the two
+levels add and the top's mesh spans five times the partition's width. The
+drop check adds 2 mW a macro to each macro's own power from its Liberty view,
+so the drop it finds is an upper bound of the specification's case, in which
+each macro is taken at 2 mW.
 
 The link column's eight FIFO macros draw most of the top's own current from a
 28 um strip at the west edge. With M7 straps 8.64 um apart and M8 and M9 straps

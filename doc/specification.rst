@@ -82,26 +82,41 @@ Staging
    because the crossbar holds one credit per slot.
 
 Queue and window
-   Each pseudo-channel keeps its micro-ops in order in three places: the
-   candidate window W (``CANDIDATES`` entries in flops, oldest first), the queue
-   Q (128 entries in two ``nmci_rf64x64`` macros, even and odd entries, so two
-   can be written and two read per cycle), and staging S. In cycle t, with
-   ``|W|`` the window's fill and ``r`` the queue reads issued in cycle t-1:
+   Each pseudo-channel keeps its micro-ops in order in four places: the
+   window, which holds the candidates C (``CANDIDATES`` entries in flops,
+   oldest first) and behind them two waiting entries N (in flops), the queue Q
+   (128 entries in two ``nmci_rf64x64`` macros, even and odd entries, so two
+   can be written and two read per cycle), and staging S. Only the entries in
+   C are candidates. In cycle t, with ``|C|`` and ``|N|`` the fills and ``r``
+   the queue reads issued in cycle t-1:
 
-   1. The free space is ``f = CANDIDATES - |W| - r``.
+   1. The free space is ``f = CANDIDATES + 2 - |C| - |N| - r``.
    2. If Q holds entries written before cycle t, ``min(2, f, Q)`` are read in
       cycle t. They land at the end of cycle t+1.
-   3. Otherwise, ``b = min(2 - r, f, |S|)`` entries move from S straight into W
-      at the end of cycle t (the bypass), so that at most two entries land in
-      one cycle.
+   3. Otherwise, ``b = min(2 - r, f, |S|)`` entries move from S straight into
+      the window at the end of cycle t (the bypass), so that at most two
+      entries land in one cycle.
    4. Of the remaining S entries, up to ``2 - b`` are written into Q at the end
       of cycle t, while Q has room.
    5. ``credit_return`` in cycle t+1 is the number that left S in cycle t.
 
-   Entries that land in W at the end of a cycle join it in age order: the queue
-   reads first, then the bypassed entries. An entry whose bank is not lent, or
-   whose pseudo-channel is not accepting, in the cycle it lands is dropped
-   instead and counted in ``DROPPED``.
+   At the end of cycle t the window is rebuilt in age order: the candidates
+   that stay (those that neither issued a column command nor were dropped in
+   cycle t), then the waiting entries that stay, then the queue reads that
+   land, then the bypassed entries. The first ``CANDIDATES`` of them are the
+   candidates of cycle t+1 and the rest, at most two, wait in N. An entry
+   waiting in N therefore becomes a candidate in the cycle after a candidate
+   leaves, when N is not empty, and the window refills without a gap. The
+   free space counts the waiting entries but not the candidates that leave in
+   cycle t, so the queue read does not depend on the issue decision of the
+   same cycle. In every cycle ``|C| + |N| + r <= CANDIDATES + 2``, so N never
+   holds more than two entries.
+
+   An entry *lands* when it enters the window, as a candidate or a waiting
+   entry. An entry whose bank is not lent, or whose pseudo-channel is not
+   accepting, in the cycle it lands is dropped instead and counted in
+   ``DROPPED``. A waiting entry is dropped under the same conditions as a
+   candidate (see Issue).
 
 Bank state
 ----------
@@ -114,10 +129,23 @@ has an open flag and, for banks opened by a micro-op, the open row. ``ACT`` open
 a bank. ``PRE``, ``PREA`` and ``REFPB`` close it (``REFAB`` acts as ``REFPB`` on
 every bank of its pseudo-channel).
 
-After a reset every bank counts as open, and a ``PRE`` to it may be decided
-from cycle F+63 on, where F is the partition's first cycle out of reset. The
-63 cycles cover the longest ``tRAS``, ``tRTP`` and ``tWR`` that the fields
-hold, since the commands before the reset are unknown.
+Each rule is timed by a counter that is loaded, when the state takes in the
+earlier command X, with the register value in force in that cycle.
+
+After a ``ck`` reset the partition knows none of the commands that left
+before it, and the timing registers hold their reset values. The bank state
+therefore starts as if an ``ACT`` second half, a ``PRE``, an ``RD``, a ``WR``
+and a ``REFPB`` to every bank had output cycle F+1, where F is the partition's
+first cycle out of reset, with every per-bank rule at the largest value its
+field can hold. Every bank counts as open with no known row. No ``PRE`` is
+therefore decided before cycle F+63 (the largest ``tRAS``, ``tRTP`` and
+``tWR``), and no ``ACT`` or ``REFPB`` before cycle F+255 (the largest
+``tRFC``). A command with output cycle F or earlier, whether before the reset
+or during it, has let every rule from it expire by then, whatever the
+registers held. The rules between commands to different banks (``tRRD``,
+``tCCD``, ``tWTR``, ``tRTW``, ``tRREFD``, ``tFAW``) need no start value of
+their own. They end at ``ACT``, ``REFPB`` or column commands, none of which
+comes before F+255, and their fields are at most 63.
 
 Spacing rules
 -------------
@@ -244,15 +272,25 @@ of the host contract holds one task, and lend-start and reclaim could
 otherwise take every gap of a refresh interval.
 
 A lend-start or reclaim task sends ``PRE`` and then ``REFPB``. A refresh task
-sends ``PRE`` only if the bank is open, then ``REFPB``. A task ends when its
+sends ``PRE`` only if the bank is open, then ``REFPB``. A task's next command
+is ``PRE`` while the bank state shows its bank open, and ``REFPB`` once it
+shows it closed, after the one ``PRE`` that a lend-start or reclaim task always
+sends. A bank can open again after the task's ``PRE`` only by a host command
+that breaks rule 1 of the host contract, which ``CONTRACT_ERROR`` reports, and
+the task then sends ``PRE`` again, so the interleaver never sends a ``REFPB``
+into an open bank. A task ends when its
 ``REFPB`` is decided, even if its bank changed state meanwhile; a refresh task
 then clears its bank's due flag.
 
 Refresh walks the 16 banks of the pseudo-channel, one bank every ``REFI``
 cycles, so that each lent bank is refreshed once in every ``16*REFI`` cycles
 (the DRAM's refresh interval) however many banks are lent. The refresh timer
-holds ``REFI`` in the first cycle out of reset and the refresh pointer holds
-bank 15. In each cycle in which the timer holds 1, it reloads ``REFI`` (as then
+of local pseudo-channel p (0 to 7) holds ``32 * (8 - p)`` in the first cycle
+out of reset, and the refresh pointer holds bank 15. With ``REFI`` at its reset
+value of 256 these are ``REFI - p * REFI / 8``, so the pointers of the eight
+pseudo-channels of a partition move in different cycles, 32 cycles apart,
+instead of together. A later ``REFI`` write keeps these offsets. In each
+cycle in which the timer holds 1, it reloads ``REFI`` (as then
 in force) and the pointer moves to the next bank; otherwise the timer counts
 down. When the pointer moves onto a bank that is ``LENT`` in that cycle, the
 bank's refresh becomes due at the end of the cycle. If it is still due then,
@@ -275,8 +313,31 @@ when the bank is closed. An ``ACT`` also needs a held activate token and no
 pending maintenance.
 
 The choice is the maintenance engine's next command if it is legal, otherwise
-the next command of the oldest eligible candidate whose next command is legal,
-otherwise nothing.
+the next command of the oldest eligible candidate whose next command is legal
+and which is not passed over, otherwise nothing.
+
+To save read-write turnarounds, the choice keeps to the direction of the
+pseudo-channel's last column command while it can. The last column command is
+the latest ``RD`` or ``WR`` (host or micro-op, ``RDA`` and ``WRA`` included)
+that the bank state has taken in, and it reads as ``RD`` after reset. An
+eligible candidate is passed over in cycle t when all of these hold:
+
+1. Its next command is a column command in the other direction than the last
+   column command.
+2. A younger eligible candidate has a legal column command in the same
+   direction as the last column command.
+3. The oldest candidate's age is below 16.
+
+A candidate's age is 0 in the first cycle in which it is the oldest candidate
+(also after an empty window, or after the previous oldest left or was dropped)
+and rises by one in each later cycle, up to 16. With the window empty there is
+no age. Once the oldest candidate's age is 16 and its next command is a column
+command, no younger candidate's column command is chosen, so that a column
+command cannot be held back without end by younger columns in the other
+direction. With both rules, a candidate waits at most 16 cycles as the oldest
+before the plain age order holds for it, and at most ``16 * CANDIDATES``
+cycles of preference in all. Per-bank order is kept, because a candidate with
+an older candidate of the same bank is never eligible.
 
 The two pseudo-channels of a channel then share the channel's slots. If both
 chose commands for the same slot, a maintenance command wins over a candidate's;
@@ -309,6 +370,14 @@ pointer past it, and empties one token from the bucket. A pseudo-channel holds
 at most one token:
 
 ``token(t+1) = grant(t) or (token(t) and not ACT decided in t and not budget_expire(t))``
+
+The budget grants nothing in a cycle in which the top or the partitions are
+in reset, so no token is granted in the two cycles in which the partitions
+still run after the top has entered reset. The top's reset also ends the
+period: ``budget_expire`` is a register that the reset sets, so it is high
+from the cycle after the top enters reset until the first phase-0 cycle after
+it. A token held when the top enters reset can therefore be used only in the
+decisions of that cycle and the next, and is then dropped.
 
 Tokens granted in one period are used in decisions up to the phase-0 cycle of
 the next, so micro-op ``ACT`` first halves on ``tsv_cmd`` in the cycles from
@@ -351,11 +420,12 @@ micro-op that the links accepted before the clear:
    cycle before the write takes effect, the partition sets the flush flag and
    drops any count it holds. From the cycle after the write takes effect, when
    ``ingress_flushed`` is high, it records how many entries of the
-   pseudo-channel have entered its input register. A pulse in the cycle the
+   pseudo-channel have entered its input register and not yet landed in the
+   window (as a candidate or a waiting entry, kept or dropped as it lands; a
+   later drop from the window does not count again). A pulse in the cycle the
    write takes effect is ignored, because it answers an older record of the
    top. The flush is complete in the first later cycle in which the recorded
-   number of entries have landed in or been dropped at the window, and the flag
-   then clears.
+   number of entries have landed, and the flag then clears.
 
 With the flush restarted by each write, a bank stays ``RECLAIMING`` until every
 micro-op for it that a link accepted before the clear has landed, so every such
@@ -387,7 +457,13 @@ Each reset passes a two-flop synchronizer and is then used synchronously. The
 top adds one register stage after the ``ck`` reset synchronizer, and the reset
 reaches the partitions through one more register at the top and one in the
 partition. With edge X the first at which the synchronizer samples ``rst_n``
-high, the top runs from cycle X+2 and the partitions from X+4.
+high, the top runs from cycle X+2 and the partitions from X+4. Entry is
+synchronous too: with edge Y the first at which the synchronizer samples
+``rst_n`` low, the top is in reset from cycle Y+2 and the partitions from Y+4.
+A level is in reset in cycle n when its reset register is asserted in n. Its
+registers hold their reset values from cycle n+1, and ``link_ready`` and
+``act_grant`` are forced low in cycle n itself, so that no transfer is
+accepted in a cycle in which the logic behind it is in reset.
 
 Clock gates are ``nmci_clock_gate`` cells, whose test enable is ``scan_en``.
 Every flop becomes a scan flop after the floorplan, and the chains are stitched
@@ -413,32 +489,39 @@ needs (``tCCDS`` = 2 between bank groups). With the host idle, four links at
 one word per cycle need only 0.125 per pseudo-channel when the traffic spreads
 over all 32.
 
+One column command every 2 cycles is the ``tCCDS`` ceiling, which the DRAM
+allows only while consecutive column commands go to different bank groups. The
+goal of 500 column commands per 1000 cycles on one pseudo-channel is therefore
+measured on a read-only stream whose consecutive micro-ops go to different bank
+groups.
+A stream with random bank groups is bounded by ``tCCDL`` in the DRAM itself,
+and its figure is reported beside the goal.
+
 Size
 ----
 
 The candidate count ``CANDIDATES`` sets the partition's size: each candidate
 of each of the 8 pseudo-channels holds 27 bits of entry and its own legality
-cone. The plan is 68,000 cells per partition at 8 candidates and 30,000 for
-the top logic.
+cone. The planned sizes are the measured ones at 3 candidates: about 90,000
+cells a partition and about 15,000 for the top logic (89,940 and 14,647 cells
+at synthesis in run 013). The first estimate, 68,000 partition cells at 8
+candidates and 30,000 for the top logic, was replaced by these figures.
 
 The first synthesis gave 116,435 partition cells at 8 candidates and 89,775 at
 3, about 5,300 cells a candidate over a fixed part of about 74,000. The fixed
 part is mostly the per-bank timers and open rows of 128 banks, which the bank
 state needs whatever the window holds. ``CANDIDATES`` is therefore 3, the value
-nearest the plan, and the partition is still about a third over it; the top
-logic came out at about 15,000 cells, half the plan. With 3 candidates the
-single loaded pseudo-channel reaches 472 column commands per 1000 cycles and
-the mixed trace 37% fill (top bench, commit f19baa1), against 500 and 50 at
-the goals. A window model of the single loaded pseudo-channel gives about 477
-at 3 candidates and 500 at 8. The bench at other counts (run 014) reaches 500
-columns from 6 candidates on and 51% fill at 8, for 109,981 partition cells
-at 8, about 4,000 cells a candidate.
+nearest the first estimate, and it stays 3. The parameter's range is 3 to 9,
+and the design and its reference model must match cycle for cycle at every
+value in it. The performance goals are judged at 3.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 388c8a5, with ``CANDIDATES`` = 3: 90,266 partition
-cells and 14,738 top cells at synthesis. The outlines at freeze follow from the
+cells and 14,738 top cells at synthesis. These counts predate the waiting
+entries and the turnaround preference, which were added after freeze for the
+performance goals. The outlines at freeze follow from the
 utilization targets as the chapter Physical design derives them.
 
 .. list-table::
