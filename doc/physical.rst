@@ -171,8 +171,34 @@ column narrowed until the top logic filled 68% of what was left, and global
 placement then put the crossbar's logic below the keep-out, 370 um from its
 FIFOs, for a worst setup slack of -2.2 ns. A placement region for the link
 column's registers and a wider band of rows in the strip did not help (see the
-run records). The floorplan check therefore fails on this item alone until the
-plan restates the target or the top logic grows.
+run records).
+
+A designed attempt then kept rows only where the data flow puts top logic
+(run 015), selected with ``TOP_ROWS = islands``. Each island is sized from the
+cell area of the groups it holds, which ``flow/scripts/top_groups.tcl`` finds
+in the netlist by instance name and by tracing the logic back from each
+group's registers, at half its row area to leave room for port and repair
+buffers:
+
+* the link column beside its FIFO macros,
+* the crossbar, the ingress fence and the west lane stage at the strip's west
+  end,
+* the lane midpoint with the top registers and the register access,
+* the activate budget under the keep-out and the AHB slave at the east pins,
+* four rows along the south edge and two along the north edge for the port
+  buffers of ``host_cmd`` and ``tsv_cmd`` and for repeaters.
+
+The rest of the strip and the area below the keep-out stay routing channels
+without rows, and each island on the strip is a placement region that holds
+its own logic and keeps other cells out. The top logic then fills 71% of its
+rows, but placement ends at -2.5 ns and the timing repair at -320 ps, against
+-396 ps and +46 ps for the full rows, and global routing overflows on 147,000
+tracks. The regions hold their logic where they should. The slack is lost to
+cells that the placer leaves in the north rows, which can return to the strip
+only through the link column because the partitions, channels and keep-out
+have no rows, and the strip, the only east-west route under the partitions,
+overflows where the link column's wires turn into it. The full rows therefore
+stay the default, and the floorplan check fails on this item alone.
 
 Top pins
 ~~~~~~~~

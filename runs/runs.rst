@@ -392,6 +392,32 @@ utilization is measured as the floorplan check measures it.
      - 3,530
      - not measured
      - not measured
+   * - 015 (a) top islands
+     - 2026-12-21
+     - top
+     - synthesis of 012
+     - placed
+     - -4,476.5
+     - -311,904
+     - -6.0
+     - 101,011
+     - n/a
+     - not measured
+     - 70.0%
+     - not measured
+   * - 015 (b) top islands
+     - 2026-12-21
+     - top
+     - synthesis of 012
+     - placed, then repaired
+     - -2,488.1, then -320.3
+     - -1,688,764, then -210,322
+     - -2.4, then +3.6
+     - 147,337
+     - n/a
+     - not measured
+     - 71.1%
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing

@@ -51,6 +51,22 @@ export MACRO_ROWS_HALO_Y = 2
 # already cut for the pins, and a halo of 10 um took most of the link column.
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
+# TOP_ROWS picks the rows of the top logic. 'full' gives rows to every part of
+# the core that can hold top logic. 'islands' keeps rows only where the data
+# flow puts it: the link column, the crossbar at the strip's west end, the lane
+# midpoint with the register file, the activate budget under the keep-out, the
+# bus slave at the east pins, and rows for the port buffers and repeaters along
+# the south and north edges. Each island holds its logic at TOP_ISLAND_FILL,
+# and each island on the strip is a placement region for its own logic.
+# The islands do not close timing at placement yet, because cells that the
+# placer leaves in the north rows cannot cross the partitions back to the strip.
+export TOP_ROWS ?= full
+ifeq ($(TOP_ROWS),islands)
+export TOP_ISLAND_FILL = 0.50
+export TOP_FOOT_ROWS = 4
+export TOP_NORTH_ROWS = 2
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_region.tcl
+endif
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_grid.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_rails.tcl
