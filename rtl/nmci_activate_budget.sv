@@ -29,13 +29,15 @@ module nmci_activate_budget (
     end
 
     // Bucket, refilled in every phase-0 cycle
+    // Grants stop as soon as the top enters reset, although the partitions
+    // run two cycles longer, and resume only when the partitions run too.
     logic [5:0] bucket;
     logic [5:0] available;
     logic       grant_allowed;
     logic       granted;
 
     assign available = budget_expire ? tokens : bucket;
-    assign grant_allowed = (available != 6'd0) & partitions_live;
+    assign grant_allowed = (available != 6'd0) & reset_n & partitions_live;
     assign granted = |act_request & grant_allowed;
 
     always_ff @(posedge ck) begin

@@ -36,6 +36,29 @@ module nmci_bank_timers (
     output logic [15:0]       activate_expired
 );
 
+    // Hold every bank after a reset
+    // The bank state starts as if every kind of command had just gone to every
+    // bank with the largest values that the fields hold, since the commands
+    // before the reset are unknown. One count for all banks stands for that,
+    // and each bank's own timers start at zero: a bank's wait is the longer of
+    // the two, so its PRE waits 63 cycles and its ACT and REFPB 255.
+    logic [7:0] reset_wait;
+    logic       reset_precharge_two;
+    logic       reset_refresh_two;
+    logic       reset_expired;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_wait <= 8'd255;
+        end else if (reset_wait != 8'd0) begin
+            reset_wait <= reset_wait - 8'd1;
+        end
+    end
+
+    assign reset_precharge_two = reset_wait <= 8'd193;
+    assign reset_refresh_two = reset_wait <= 8'd1;
+    assign reset_expired = reset_wait == 8'd0;
+
     for (genvar b = 0; b < 16; b++) begin : g_bank
         logic bank_open;
         logic row_known;
@@ -61,13 +84,10 @@ module nmci_bank_timers (
         );
 
         // ACT, RD and WR to PRE
-        // After a reset every bank counts as open, and its PRE waits for the
-        // longest tRAS, tRTP or tWR that the register map can hold.
         nmci_countdown #(
             .WIDTH       (6),
             .SOURCES     (3),
-            .KEEP_LONGER (1'b1),
-            .RESET_COUNT (6'd63)
+            .KEEP_LONGER (1'b1)
         ) u_precharge_wait (
             .clk       (clk),
             .reset_n   (reset_n),
@@ -134,12 +154,12 @@ module nmci_bank_timers (
         // An ACT counts from its second half, so a host ACT leaving next rules
         // out every same-bank command of the next cycle.
         assign column_ready[b] = column_two & ~host_activate[b];
-        assign precharge_ready[b] = precharge_two & ~host_activate[b] & ~(host_read[b] & rtp_long) & ~(host_write[b] & wr_long);
-        assign refresh_ready[b] = refresh_two & ~(host_precharge[b] & rp_long) & ~(host_refresh[b] & rfc_long);
+        assign precharge_ready[b] = precharge_two & reset_precharge_two & ~host_activate[b] & ~(host_read[b] & rtp_long) & ~(host_write[b] & wr_long);
+        assign refresh_ready[b] = refresh_two & reset_refresh_two & ~(host_precharge[b] & rp_long) & ~(host_refresh[b] & rfc_long);
         assign activate_ready[b] = refresh_ready[b] & cycle_two & ~host_activate[b];
 
         // Flag tRP, tRC and tRFC as expired for an ACT leaving next cycle
-        assign activate_expired[b] = refresh_expired & cycle_expired;
+        assign activate_expired[b] = refresh_expired & cycle_expired & reset_expired;
     end
 
 endmodule

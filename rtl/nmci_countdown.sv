@@ -1,10 +1,9 @@
 // Countdown timer
 
 module nmci_countdown #(
-    parameter int               WIDTH       = 6,
-    parameter int               SOURCES     = 1,
-    parameter bit               KEEP_LONGER = 1'b1,
-    parameter logic [WIDTH-1:0] RESET_COUNT = '0
+    parameter int WIDTH       = 6,
+    parameter int SOURCES     = 1,
+    parameter bit KEEP_LONGER = 1'b1
 ) (
     input  logic                          clk,
     input  logic                          reset_n,
@@ -45,7 +44,7 @@ module nmci_countdown #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            count <= RESET_COUNT;
+            count <= '0;
         end else if (|load) begin
             count <= loaded;
         end else begin

@@ -247,6 +247,7 @@ module nmci_link_ingress (
     logic [6:0] held_count;
     logic       held_almost_full;
     logic       held_full;
+    logic       space;
 
     assign held_almost_full = (held_count == 7'd63);
     assign held_full = held_count[6];
@@ -264,11 +265,14 @@ module nmci_link_ingress (
     always_ff @(posedge ck) begin
         if (!reset_n) begin
             held_count <= 7'd0;
-            link_ready <= 1'b0;
+            space <= 1'b0;
         end else begin
             held_count <= held_next;
-            link_ready <= ~(held_full & ~head_removed) & ~(held_almost_full & transfer & ~head_removed);
+            space <= ~(held_full & ~head_removed) & ~(held_almost_full & transfer & ~head_removed);
         end
     end
+
+    // Refuse transfers from the first cycle of a reset, before the registers clear
+    assign link_ready = space & reset_n;
 
 endmodule

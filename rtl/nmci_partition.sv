@@ -145,8 +145,9 @@ module nmci_partition #(
 
     // Staging, queue and reclaim flush of each pseudo-channel
     logic [31:0]  window_count;
-    logic [15:0]  land_valid;
-    logic [431:0] land_entry;
+    logic [15:0]  offer_valid;
+    logic [431:0] offer_entry;
+    logic [15:0]  offer_taken;
     logic [7:0]   flush_busy;
     logic [127:0] reclaiming;
 
@@ -185,9 +186,10 @@ module nmci_partition #(
             .credit_return   (credit_return[2*l +: 2]),
             .backlog_count   (backlog_count),
             .landed_count    (landed_count),
-            .land_valid      (land_valid[2*l +: 2]),
-            .land_entry      (land_entry[54*l +: 54]),
-            .land_drop_count (land_drops[2*l +: 2])
+            .offer_valid     (offer_valid[2*l +: 2]),
+            .offer_entry     (offer_entry[54*l +: 54]),
+            .offer_taken     (offer_taken[2*l +: 2]),
+            .offer_drops     (land_drops[2*l +: 2])
         );
 
         nmci_reclaim_flush u_flush (
@@ -230,8 +232,9 @@ module nmci_partition #(
             .lend               (lend[32*c +: 32]),
             .accepting          (accepting[2*c +: 2]),
             .delay_stages       (channel_stages[396*c +: 396]),
-            .land_valid         (land_valid[4*c +: 4]),
-            .land_entry         (land_entry[108*c +: 108]),
+            .offer_valid        (offer_valid[4*c +: 4]),
+            .offer_entry        (offer_entry[108*c +: 108]),
+            .offer_taken        (offer_taken[4*c +: 4]),
             .window_count       (window_count[8*c +: 8]),
             .uop_row            (uop_row[20*c +: 20]),
             .uop_row_second     (uop_row_second[20*c +: 20]),

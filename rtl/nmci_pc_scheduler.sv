@@ -50,8 +50,9 @@ module nmci_pc_scheduler #(
     input  logic         wtrl_long,
     input  logic         ccdl_beyond,
     input  logic         wtrl_beyond,
-    input  logic [1:0]   land_valid,
-    input  logic [53:0]  land_entry,
+    input  logic [1:0]   offer_valid,
+    input  logic [53:0]  offer_entry,
+    output logic [1:0]   offer_taken,
     input  logic         row_free,
     input  logic         second_row_free,
     input  logic         column_free,
@@ -94,6 +95,7 @@ module nmci_pc_scheduler #(
     logic [PAIRS-1:0]            low_older;
 
     // Pseudo-channel registers
+    logic [4:0] oldest_age;
     logic token;
     logic won;
     logic [15:0] maintenance_precharge_ready;
@@ -287,13 +289,17 @@ module nmci_pc_scheduler #(
     logic [3:0] read_ok;
     logic [3:0] write_ok;
     logic [3:0] group_lent;
+    logic [3:0] read_horizon_ok;
+    logic [3:0] write_horizon_ok;
     logic [3:0] read_allowed;
     logic [3:0] write_allowed;
 
     for (genvar g = 0; g < 4; g++) begin : g_group_allowed
         assign group_lent[g] = &lend[4*g +: 4];
-        assign read_allowed[g] = read_ok[g] & (~ccdl_beyond | group_lent[g]);
-        assign write_allowed[g] = write_ok[g] & (~(ccdl_beyond | wtrl_beyond) | group_lent[g]);
+        assign read_horizon_ok[g] = ~ccdl_beyond | group_lent[g];
+        assign write_horizon_ok[g] = ~(ccdl_beyond | wtrl_beyond) | group_lent[g];
+        assign read_allowed[g] = read_ok[g] & read_horizon_ok[g];
+        assign write_allowed[g] = write_ok[g] & write_horizon_ok[g];
     end
 
     // Open state of the banks, registered
@@ -310,7 +316,9 @@ module nmci_pc_scheduler #(
     // Take the maintenance command from the task and the open state of its bank
     // A candidate command of the last cycle to the bank of a task that starts
     // now is checked here, from registers, rather than at the end of that cycle.
-    assign maintenance_precharge = ~task_precharged & (~task_refresh | bank_open_now[task_bank]);
+    // A bank that a host ACT opened again after the task's PRE gets another PRE
+    // before the REFPB.
+    assign maintenance_precharge = bank_open_now[task_bank] | ~(task_precharged | task_refresh);
     assign last_on_task = last_issued && last_bank == task_bank;
     assign maintenance_ready = task_running
                              & (maintenance_precharge ? maintenance_precharge_ready[task_bank] & ~(last_on_task & last_blocks_precharge)
@@ -339,9 +347,32 @@ module nmci_pc_scheduler #(
                          | (is_activate[j] & gate_activate));
     end
 
-    // Pick the oldest legal candidate
+    // Hold younger columns back behind an oldest candidate of age 16
+    // Otherwise younger columns in the other direction could keep the oldest
+    // one out for good. The oldest has no older candidate of its bank, so it is
+    // eligible while its bank is usable and the pseudo-channel accepts. A
+    // column that the horizon rule forbids holds nothing back, because it can
+    // stay illegal for as long as the lent banks stay as they are.
+    logic [CANDIDATES-1:0] oldest;
+    logic [CANDIDATES-1:0] horizon_ok;
+    logic [CANDIDATES-1:0] held_back;
+    logic                  oldest_holds;
+
+    for (genvar j = 0; j < CANDIDATES; j++) begin : g_oldest
+        assign oldest[j] = valid[j] & ~|(valid & ahead[j]);
+        assign horizon_ok[j] = write[j] ? write_horizon_ok[group[j]] : read_horizon_ok[group[j]];
+    end
+
+    assign oldest_holds = oldest_age[4] & accepting & |(oldest & usable & is_column & horizon_ok);
+    assign held_back = is_column & ~oldest & {CANDIDATES{oldest_holds}};
+
+    // Pick the oldest legal candidate that is not held back
+    logic [CANDIDATES-1:0] allowed;
+
+    assign allowed = legal & ~held_back;
+
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_pick
-        assign pick[j] = legal[j] & ~|(legal & ahead[j]);
+        assign pick[j] = allowed[j] & ~|(allowed & ahead[j]);
     end
 
     // Choose between maintenance and the picked candidate
@@ -646,7 +677,9 @@ module nmci_pc_scheduler #(
         assign bank_maintenance_wanted[b] = activate_ready[b] & ~(~maintenance_precharge & task_select[b] & rfc_long);
     end
 
-    // Prepare the landing entries for every outcome
+    // Prepare the offered entries for every outcome
+    // The queue offers its waiting entries and then the entries landing from
+    // it, at most two, and each one that finds a slot becomes a candidate.
     logic [1:0][26:0] land;
     logic [1:0]       land_picked;
     logic [1:0]       land_none_open;
@@ -659,9 +692,11 @@ module nmci_pc_scheduler #(
     logic [1:0]       land_maintenance_open;
     logic [1:0]       land_maintenance_wanted;
     logic [1:0]       land_promote_wanted;
+    logic [1:0]       land_refill_ready;
+    logic [1:0]       land_refill_wanted;
     logic             land_pair_bank;
 
-    assign land = land_entry;
+    assign land = offer_entry;
     assign land_pair_bank = land[0][4:1] == land[1][4:1];
 
     for (genvar k = 0; k < 2; k++) begin : g_land_prepare
@@ -688,7 +723,7 @@ module nmci_pc_scheduler #(
         // Count the entries ahead of it in its bank, up to two
         // The second entry of the cycle also queues behind the first.
         assign ahead_same[CANDIDATES-1:0] = valid & land_same_bank;
-        assign ahead_same[CANDIDATES] = (k == 1) && land_valid[0] && land_pair_bank;
+        assign ahead_same[CANDIDATES] = (k == 1) && offer_valid[0] && land_pair_bank;
         assign none_ahead = ahead_same == '0;
         assign one_ahead = (ahead_same & (ahead_same - 1'b1)) == '0 && !none_ahead;
 
@@ -715,9 +750,14 @@ module nmci_pc_scheduler #(
         assign land_none_wanted[k] = none_ahead & ~land_none_open[k] & bank_none_wanted[land_bank];
         assign land_maintenance_wanted[k] = none_ahead & ~land_maintenance_open[k] & bank_maintenance_wanted[land_bank];
         assign land_promote_wanted[k] = one_ahead & ~land_none_open[k] & bank_none_wanted[land_bank];
+
+        // Form the flags for the slot of a candidate whose column command issues
+        assign land_refill_ready[k] = land_hit_base[k] ? land_granted_if_hit[k] : land_granted_if_miss[k];
+        assign land_refill_wanted[k] = land_picked[k] ? land_promote_wanted[k] : land_none_wanted[k];
     end
 
-    // Place the landing entries in the lowest free slots, older entry lower
+    // Place the offered entries in the lowest free slots, older entry lower
+    // A slot whose candidate is dropped is free at once.
     logic [CANDIDATES-1:0]      free_slot;
     logic [CANDIDATES-1:0]      first_free;
     logic [CANDIDATES-1:0]      rest_free;
@@ -734,13 +774,36 @@ module nmci_pc_scheduler #(
         return slots & ~below;
     endfunction
 
-    assign free_slot = ~valid;
+    assign free_slot = ~keep;
     assign first_free = lowest(free_slot);
     assign rest_free = free_slot & ~first_free;
     assign second_free = lowest(rest_free);
-    assign land_slot[0] = land_valid[0] ? first_free : '0;
-    assign land_slot[1] = land_valid[1] ? (land_valid[0] ? second_free : first_free) : '0;
+    assign land_slot[0] = offer_valid[0] ? first_free : '0;
+    assign land_slot[1] = offer_valid[1] ? (offer_valid[0] ? second_free : first_free) : '0;
     assign landing = land_slot[0] | land_slot[1];
+
+    // Hand the next entry without a slot to the candidate whose column command issues
+    // The issue decision comes last, so it only selects the refill of the
+    // picked slot, whose flags are formed beforehand. The second entry is the
+    // one left over whenever the first is dropped or finds a free slot.
+    logic [1:0]  spill;
+    logic        spill_any;
+    logic        spill_second;
+    logic [26:0] spill_entry;
+    logic        spill_open;
+    logic        spill_hit;
+    logic        spill_ready;
+    logic        spill_wanted;
+
+    assign spill[0] = offer_valid[0] & ~|land_slot[0];
+    assign spill[1] = offer_valid[1] & ~|land_slot[1] & ~spill[0];
+    assign spill_any = |spill;
+    assign spill_second = ~offer_valid[0] | |free_slot;
+    assign spill_entry = spill_second ? land[1] : land[0];
+    assign spill_open = spill_second ? land_none_open[1] : land_none_open[0];
+    assign spill_hit = spill_second ? land_hit_base[1] : land_hit_base[0];
+    assign spill_ready = spill_second ? land_refill_ready[1] : land_refill_ready[0];
+    assign spill_wanted = spill_second ? land_refill_wanted[1] : land_refill_wanted[0];
 
     // Count the window and its drops
     logic [3:0] kept_count;
@@ -757,14 +820,23 @@ module nmci_pc_scheduler #(
     end
 
     assign window_drops = drop_count;
-    assign count_after_landing = kept_count + 4'(land_valid[0]) + 4'(land_valid[1]);
+    assign count_after_landing = kept_count + 4'(offer_valid[0]) + 4'(offer_valid[1]);
 
     // Select the next state by the pick and the grant
-    logic candidate_granted;
-    logic maintenance_granted;
+    logic                  candidate_granted;
+    logic                  maintenance_granted;
+    logic                  column_leaving;
+    logic [CANDIDATES-1:0] vacate;
 
     assign candidate_granted = win & ~maintenance_legal;
     assign maintenance_granted = win & maintenance_legal;
+    assign column_leaving = candidate_granted & pick_column;
+    assign vacate = pick & {CANDIDATES{column_leaving}};
+
+    // Tell the queue which offered entries took a slot, so that the rest wait
+    for (genvar k = 0; k < 2; k++) begin : g_taken
+        assign offer_taken[k] = |land_slot[k] | (spill[k] & column_leaving);
+    end
 
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_slot_update
         logic stay_valid;
@@ -781,7 +853,7 @@ module nmci_pc_scheduler #(
         // Another candidate's ACT to the bank leaves the row compare for the
         // next cycle, when it is made against the registered row. The
         // candidate cannot head its bank before the column command after it.
-        assign candidate_ready = pick[j] ? self_ready[j]
+        assign candidate_ready = pick[j] ? (is_column[j] & spill_any ? spill_ready : self_ready[j])
                                : picked_other[j] ? pick_column & promote_ready[j] & ~(promote_precharge[j] & precharge_blocking)
                                : none_ready[j];
         assign candidate_wanted = pick[j] ? self_wanted[j]
@@ -816,6 +888,12 @@ module nmci_pc_scheduler #(
                 row_hit[j] <= land_hit_base[port];
                 row_unknown[j] <= candidate_granted & land_picked[port] & pick_activate;
                 activate_wanted[j] <= land_wanted;
+            end else if (vacate[j]) begin
+                valid[j] <= spill_any;
+                bank_open[j] <= spill_open;
+                row_hit[j] <= spill_hit;
+                row_unknown[j] <= 1'b0;
+                activate_wanted[j] <= spill_any & spill_wanted;
             end else begin
                 valid[j] <= stay_valid;
                 bank_open[j] <= stay_open;
@@ -852,6 +930,8 @@ module nmci_pc_scheduler #(
                 entry[j] <= land[0];
             end else if (land_slot[1][j]) begin
                 entry[j] <= land[1];
+            end else if (vacate[j]) begin
+                entry[j] <= spill_entry;
             end
         end
     end
@@ -892,17 +972,33 @@ module nmci_pc_scheduler #(
     end
 
     // Update the age order
+    // A vacated slot takes the youngest entry placed in the cycle, if any.
     for (genvar j = 1; j < CANDIDATES; j++) begin : g_pair_high
         for (genvar i = 0; i < j; i++) begin : g_pair_low
             localparam int PAIR = pair_index(i, j);
 
             always_ff @(posedge clk) begin
-                if (landing[j]) begin
+                if ((landing[j] & ~vacate[i]) | vacate[j]) begin
                     low_older[PAIR] <= 1'b1;
-                end else if (landing[i]) begin
+                end else if (landing[i] | vacate[i]) begin
                     low_older[PAIR] <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Count the cycles of the oldest candidate up to 16
+    // The count restarts when the oldest candidate leaves or is dropped, or
+    // the window is empty.
+    logic oldest_stays;
+
+    assign oldest_stays = |(oldest & keep) & ~(candidate_granted & pick_column & |(pick & oldest));
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || !oldest_stays) begin
+            oldest_age <= 5'd0;
+        end else if (!oldest_age[4]) begin
+            oldest_age <= oldest_age + 5'd1;
         end
     end
 

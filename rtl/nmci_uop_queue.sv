@@ -15,18 +15,19 @@ module nmci_uop_queue #(
     output logic [1:0]  credit_return,
     output logic [7:0]  backlog_count,
     output logic [1:0]  landed_count,
-    output logic [1:0]  land_valid,
-    output logic [53:0] land_entry,
-    output logic [1:0]  land_drop_count
+    output logic [1:0]  offer_valid,
+    output logic [53:0] offer_entry,
+    input  logic [1:0]  offer_taken,
+    output logic [1:0]  offer_drops
 );
 
-    localparam logic [3:0] WindowSize = 4'(CANDIDATES);
+    // The window holds the candidates and two waiting entries behind them
+    localparam logic [3:0] WindowSize = 4'(CANDIDATES + 2);
 
     logic [7:0]  queue_count;
     logic [6:0]  read_pointer;
     logic [6:0]  write_pointer;
     logic [1:0]  issued_reads;
-    logic        issued_odd_first;
 
     logic [3:0]  free_space;
     logic [1:0]  read_limit;
@@ -41,7 +42,8 @@ module nmci_uop_queue #(
 
     // Size the refill from the registered window fill
     // Reads issued last cycle still land at the end of this one, so their
-    // slots are taken out of the free space.
+    // slots are taken out of the free space. Candidates that leave in this
+    // cycle are not counted free, which keeps the issue decision off the read.
     assign free_space = WindowSize - window_count - {2'b0, issued_reads};
     assign read_limit = (free_space > 4'd2) ? 2'd2 : free_space[1:0];
 
@@ -102,14 +104,12 @@ module nmci_uop_queue #(
             read_pointer <= '0;
             write_pointer <= '0;
             issued_reads <= '0;
-            issued_odd_first <= 1'b0;
             credit_return <= '0;
         end else begin
             queue_count <= queue_count - {6'b0, read_count} + {6'b0, write_count};
             read_pointer <= read_pointer + {5'b0, read_count};
             write_pointer <= write_pointer + {5'b0, write_count};
             issued_reads <= read_count;
-            issued_odd_first <= read_pointer[0];
             credit_return <= leave_count;
         end
     end
@@ -190,35 +190,108 @@ module nmci_uop_queue #(
         .read_data     (odd_read_data)
     );
 
-    // Order the landing entries, queue reads ahead of bypassed ones
-    // Only two 2:1 selects follow the macro outputs, which arrive late in the cycle.
-    logic [26:0] read_older;
-    logic [26:0] read_newer;
-    logic [1:0]  landing;
-    logic [1:0]  keep;
-
-    assign read_older = issued_odd_first ? odd_read_data[26:0] : even_read_data[26:0];
-    assign read_newer = issued_odd_first ? even_read_data[26:0] : odd_read_data[26:0];
-
-    always_comb begin
-        case (issued_reads)
-            2'd0: land_entry = staged_oldest;
-            2'd1: land_entry = {staged_oldest[26:0], read_older};
-            default: land_entry = {read_newer, read_older};
-        endcase
-    end
+    // Offer the waiting entries to the candidates, then the landing ones
+    // An entry waits only while every candidate slot is full, so the waiting
+    // and landing entries of a cycle are at most two together. Queue reads
+    // land ahead of bypassed entries.
+    logic [1:0]       waiting_valid;
+    logic [1:0][26:0] waiting_entry;
+    logic [1:0]       landing;
+    logic [1:0]       offered;
+    logic [1:0][26:0] offer;
 
     assign landing[0] = landed_count != 2'd0;
     assign landing[1] = landed_count == 2'd2;
+    assign offered[0] = waiting_valid[0] | landing[0];
+    assign offered[1] = waiting_valid[1] | (waiting_valid[0] ? landing[0] : landing[1]);
 
-    // Drop landing entries for banks not lent or RECLAIMING, or while not accepting
+    // Take each offered entry from its source in one AND-OR
+    // The macro outputs arrive late in the cycle, so the selects come straight
+    // from flops, set in the cycle before.
+    logic first_waiting;
+    logic first_staged;
+    logic first_odd;
+    logic first_even;
+    logic second_waiting;
+    logic second_staged_older;
+    logic second_staged_newer;
+    logic second_odd;
+    logic second_even;
+
+    assign offer[0] = ({27{first_waiting}} & waiting_entry[0])
+                    | ({27{first_staged}} & staged_oldest[26:0])
+                    | ({27{first_odd}} & odd_read_data[26:0])
+                    | ({27{first_even}} & even_read_data[26:0]);
+    assign offer[1] = ({27{second_waiting}} & waiting_entry[1])
+                    | ({27{second_staged_older}} & staged_oldest[26:0])
+                    | ({27{second_staged_newer}} & staged_oldest[53:27])
+                    | ({27{second_odd}} & odd_read_data[26:0])
+                    | ({27{second_even}} & even_read_data[26:0]);
+    assign offer_entry = offer;
+
+    // Drop offered entries for banks not lent or RECLAIMING, or while not accepting
     // The masks are combined from registers, and the late bank of the entry selects last.
     logic [15:0] bank_kept;
+    logic [1:0]  keep;
 
     assign bank_kept = lend & ~reclaiming;
-    assign keep[0] = accepting && bank_kept[land_entry[4:1]];
-    assign keep[1] = accepting && bank_kept[land_entry[31:28]];
-    assign land_valid = landing & keep;
-    assign land_drop_count = {1'b0, landing[0] && !keep[0]} + {1'b0, landing[1] && !keep[1]};
+    assign keep[0] = accepting && bank_kept[offer[0][4:1]];
+    assign keep[1] = accepting && bank_kept[offer[1][4:1]];
+    assign offer_valid = offered & keep;
+    assign offer_drops = {1'b0, offered[0] && !keep[0]} + {1'b0, offered[1] && !keep[1]};
+
+    // Keep the offered entries that found no candidate slot waiting, in order
+    logic [1:0] left_over;
+    logic [1:0] waiting_next;
+
+    assign left_over = offer_valid & ~offer_taken;
+    assign waiting_next = {&left_over, |left_over};
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            waiting_valid <= 2'b00;
+        end else begin
+            waiting_valid <= waiting_next;
+        end
+    end
+
+    // Waiting entries carry no reset, because waiting_valid qualifies them
+    always_ff @(posedge clk) begin
+        waiting_entry[0] <= left_over[0] ? offer[0] : offer[1];
+        waiting_entry[1] <= offer[1];
+    end
+
+    // Set the selects of the next cycle's offered entries
+    // The older of two reads comes from the macro that the read pointer
+    // addresses first.
+    logic reads_after_waiting;
+    logic reads_alone;
+
+    assign reads_after_waiting = ~waiting_next[1] & waiting_next[0] & (read_count != 2'd0);
+    assign reads_alone = ~waiting_next[0] & (read_count == 2'd2);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            first_waiting <= 1'b0;
+            first_staged <= 1'b1;
+            first_odd <= 1'b0;
+            first_even <= 1'b0;
+            second_waiting <= 1'b0;
+            second_staged_older <= 1'b0;
+            second_staged_newer <= 1'b1;
+            second_odd <= 1'b0;
+            second_even <= 1'b0;
+        end else begin
+            first_waiting <= waiting_next[0];
+            first_staged <= ~waiting_next[0] & (read_count == 2'd0);
+            first_odd <= ~waiting_next[0] & (read_count != 2'd0) & read_pointer[0];
+            first_even <= ~waiting_next[0] & (read_count != 2'd0) & ~read_pointer[0];
+            second_waiting <= waiting_next[1];
+            second_staged_older <= ~waiting_next[1] & (waiting_next[0] ? read_count == 2'd0 : read_count == 2'd1);
+            second_staged_newer <= ~waiting_next[0] & (read_count == 2'd0);
+            second_odd <= (reads_after_waiting & read_pointer[0]) | (reads_alone & ~read_pointer[0]);
+            second_even <= (reads_after_waiting & ~read_pointer[0]) | (reads_alone & read_pointer[0]);
+        end
+    end
 
 endmodule
