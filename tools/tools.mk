@@ -256,3 +256,52 @@ four-state-all:
 	$(MAKE) --no-print-directory four-state LEVEL=nmci_partition FOUR_STATE_VIEW=rtl
 	$(MAKE) --no-print-directory four-state LEVEL=caracara_nmci FOUR_STATE_VIEW=rtl
 	$(MAKE) --no-print-directory four-state LEVEL=nmci_partition FOUR_STATE_VIEW=netlist
+
+# Top bench at every candidate count, outside CI
+# Each count runs on its own copy of rtl/ and model/ under build/sweep/C<n>/,
+# in which the default of every CANDIDATES parameter is changed. The runs are
+# those of the bench in designs/caracara_nmci.json, one simulator thread each.
+.PHONY: bench-sweep sweep-runs
+SWEEP_VALUES ?= 3 4 5 6 7 8 9
+SWEEP_JOBS ?= 4
+SWEEP_DIR = build/sweep
+SWEEP_RUNS = $(SWEEP_DIR)/runs.txt
+SWEEP_NAMES = $(if $(wildcard $(SWEEP_RUNS)),$(shell cut -d' ' -f1 $(SWEEP_RUNS)))
+SWEEP_LOGS = $(foreach value,$(SWEEP_VALUES),$(addprefix $(SWEEP_DIR)/C$(value)/,$(addsuffix .log,$(SWEEP_NAMES))))
+
+bench-sweep: $(KIT_STAMP)
+	@if ! command -v $(POPPY) > /dev/null; then echo "bench-sweep: the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+	@rm -rf $(SWEEP_DIR)
+	@mkdir -p $(SWEEP_DIR)
+	@python3 scripts/bench_sweep.py runs designs/caracara_nmci.json > $(SWEEP_RUNS)
+	@for value in $(SWEEP_VALUES); do \
+	    copy=$(SWEEP_DIR)/C$$value; \
+	    mkdir -p $$copy; \
+	    cp -r rtl model $$copy/; \
+	    sed -i -E "s/(parameter int CANDIDATES +=) [0-9]+/\1 $$value/" $$copy/rtl/*.sv $$copy/model/*.sv; \
+	    for file in rtl/nmci_partition.sv model/nmci_model_top.sv model/nmci_model_partition.sv; do \
+	        if ! grep -Eq "parameter int CANDIDATES += $$value\b" $$copy/$$file; then \
+	            echo "bench-sweep: $$file declares no CANDIDATES default to change" >&2; exit 1; fi; \
+	    done; \
+	    { echo sim/fakeregfile_64x64.sv; \
+	      grep -v '^//' rtl/files_top.f | sed "s#^#$$copy/#"; \
+	      grep -v '^//' model/files.f | sed "s#^#$$copy/#"; \
+	      grep -v '^//' tb/files_top.f; } > $$copy/files.f; \
+	done
+	@echo "bench-sweep: $$(wc -l < $(SWEEP_RUNS)) runs at CANDIDATES $(SWEEP_VALUES), $(SWEEP_JOBS) at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SWEEP_JOBS) sweep-runs; \
+	echo "bench-sweep: simulated in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/bench_sweep.py summary --dir $(SWEEP_DIR) --runs $(SWEEP_RUNS) \
+	    --out $(SWEEP_DIR)/summary.txt $(SWEEP_VALUES) || { echo "bench-sweep: some runs failed, see $(SWEEP_DIR)/summary.txt" >&2; exit 1; }
+
+sweep-runs: $(SWEEP_LOGS)
+
+# One run of the top bench at one count, named C<n>/<run>.log
+$(SWEEP_DIR)/C%.log:
+	@value=$(firstword $(subst /, ,$*)); \
+	run=$(notdir $*); \
+	plusargs=$$(grep "^$$run " $(SWEEP_RUNS) | cut -d' ' -f2-); \
+	$(POPPY) sim -f $(SWEEP_DIR)/C$$value/files.f -v $(SIM_CELL_MODELS) --top caracara_nmci_tb \
+	    --threads 1 --build-threads 1 --seed $(SIM_SEED) $$plusargs > $@ 2>&1 || true; \
+	echo "bench-sweep: CANDIDATES $$value $$run: $$(grep -E '^BENCH (PASS|FAIL)' $@ | tail -1 || echo 'no verdict')"
