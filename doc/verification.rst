@@ -76,10 +76,11 @@ issues at most ``4 - UOP_FAW_SHARE`` activates per ``tFAW`` and keeps rule 4:
 a gap of ``tRP + tRREFD + 2`` cycles, from the programmed timing registers, in
 which no host command of either pseudo-channel of the channel takes the row
 slot, starting to owe one after ``REFI/2`` cycles. After a ``ck`` reset it waits
-the longest of ``tRC``, ``tRFC`` and ``tWR`` and sends ``PRE`` and ``REFPB``
-to every bank that was owned before it uses the bank again. A test can insert
-single commands, and marks those that break the contract on purpose, so that
-the monitor does not judge them.
+the longest of ``tRC``, ``tRFC``, ``tWR`` and ``tFAW`` from the cycle in which
+``rst_n`` falls, keeps its ``tFAW`` share as it stood before the reset until
+then, and sends ``PRE`` and ``REFPB`` to every bank that was owned before it
+uses the bank again. A test can insert single commands, and marks those that
+break the contract on purpose, so that the monitor does not judge them.
 
 The software view follows the software sequence of the chapter Interface. A
 bank is taken from the host before its ``LEND`` write starts, and given back
@@ -128,7 +129,13 @@ Checks
        in the right state, the ``tFAW`` share, and that while ``tCCDL`` or
        ``tWTRL`` is above 9 no micro-op column command goes to a partly lent
        bank group. Rules between two host commands are checked as well, as a
-       check of the bench's own generator.
+       check of the bench's own generator. The monitor keeps its history
+       through a ``ck`` reset. A rule from a command that left by cycle F,
+       the partitions' first cycle out of reset, holds for a later micro-op
+       command with the longer of its values before and after the reset.
+       After every ``ck`` reset no micro-op ``PRE`` may be decided before
+       cycle F+63 and no micro-op ``ACT`` or ``REFPB`` before F+255 (the
+       reset floor).
    * - Scoreboard
      - Every micro-op column command matches the oldest outstanding micro-op
        of its bank from one link, and every micro-op ``ACT`` opens the row of
@@ -142,9 +149,17 @@ Checks
        partition bench, every micro-op ``ACT`` is decided with a token held,
        and ``act_request`` never rises while a token is held or granted.
    * - Flow control
-     - After a ``ck`` reset, ``link_ready`` stays low up to cycle X+2 and a
+     - With Y the first edge that samples ``rst_n`` low, ``link_ready`` is low
+       from cycle Y+2. After the reset it stays low up to cycle X+2 and a
        transfer is taken in cycle X+3. The crossbar credits of the partition
        bench never go above 4.
+   * - Reset entry
+     - From cycle Y+5 up to cycle F, ``tsv_cmd`` carries no micro-op command
+       but the second half of an ``ACT`` decided in Y+3.
+   * - Directed cases
+     - A run with directed parts counts each case in the cycle it occurs,
+       and prints an ``ERROR`` line for every case that it reached fewer
+       times than planned.
    * - Registers
      - Reset values, read-back, refused writes and the effect of
        write-one-to-clear and write-clear registers are checked against the
@@ -179,10 +194,13 @@ Top level (``caracara_nmci``)
      - DRAM rules, scoreboard
      - ``mixed_fill_pct``
    * - ``single_pc``
-     - Pseudo-channel 9 loaded from all four links, reads on one bank of
-       each group. ``REFI`` is raised so that the window holds no refresh.
+     - Pseudo-channel 9 lends one bank of each group and takes row hits,
+       reads only. ``REFI`` is raised so that the windows hold no refresh.
+       First all four links carry micro-ops to random groups. Then link 0
+       alone carries a stream whose bank group changes from each micro-op to
+       the next, so that the queue holds them in that order.
      - scoreboard
-     - ``pc_column_per_kcycle``
+     - ``pc_column_random_group_per_kcycle``, ``pc_column_per_kcycle``
    * - ``latency``
      - One micro-op in turn to each of the 32 pseudo-channels, idle and with
        an empty FIFO. In the phase-0 part, after the figure and a ``ck``
@@ -196,7 +214,21 @@ Top level (``caracara_nmci``)
        during the reset, accesses performed in cycle X+1 and X+2, a transfer
        on every link in cycle X+3, configuration back to reset, a lend at once
        after the reset, and the host's recovery of the banks that were owned.
-     - ``ERROR`` in reset, ``link_ready`` timing, reset values
+       Before the traffic, in the floor part, ``tRFC`` is 250, above its
+       reset value, a host ``REFPB`` to bank 6 of pseudo-channel 12 leaves
+       78 cycles before a reset of 8 cycles, and the bank is lent as soon as
+       the top runs. This is earlier than the software sequence allows, so
+       that only the reset floor keeps ``tRFC``. After the traffic, in the
+       entry part, five resets are aimed at the activate grant of a
+       micro-op for a closed lent bank of pseudo-channel 10, transferred in
+       cycle h on an idle link. Edge Y falls from h+5 to h+7, and host
+       ``MISC`` commands on pseudo-channel 11 hold the ``ACT`` back by 0, 1
+       or 2 decisions, so that a refused grant, a token held across the
+       top's entry and ``ACT`` decisions in Y+2 and Y+3 all occur.
+     - ``ERROR`` in reset, ``link_ready`` timing, reset values. Floor part:
+       the lend-start ``PRE`` decided in F+63 and its ``REFPB`` in F+255.
+       Entry part: an ``ACT`` exactly when its grant (h+7) falls by Y+1 and
+       its decision by Y+3, in the cycle the pipeline gives
      -
    * - ``timing``
      - Every pseudo-channel enabled, under two timing settings far from the
@@ -210,8 +242,13 @@ Top level (``caracara_nmci``)
        links first carry row misses and writes to every lent bank, then to
        two banks of each pseudo-channel, switching between two rows, at full
        rate in the first setting. Every bank of the first setting is
-       reclaimed before the second is written.
-     - scoreboard, no micro-op lost, ``LEND_IDLE``
+       reclaimed before the second is written. Before the two settings, in
+       the activate part, ``tRC`` is 127 and ``tRAS``, ``tRP`` and ``tRFC``
+       are short. The host opens bank 7 of pseudo-channel 29 and lends it at
+       once, and a micro-op for the bank follows the lend.
+     - scoreboard, no micro-op lost, ``LEND_IDLE``. Activate part: the
+       micro-op ``ACT`` comes at most 4 cycles after ``tRC`` from the host's
+       ``ACT`` has passed, and the lend-start ends at least 20 cycles before
      -
    * - ``contract``
      - Each host contract rule broken once (rule 1 with ``ACT``, ``RD`` and a
@@ -227,15 +264,17 @@ Top level (``caracara_nmci``)
      - Lend of a bank the host left open after a write, reclaim just after a
        refresh, reclaim with micro-ops queued behind a window that cannot
        issue, re-lend after ``LEND_IDLE``, ``LEND`` set again during a
-       reclaim. Then two parts on other pseudo-channels. In the relend part,
+       reclaim. Then four parts on other pseudo-channels. In the relend part,
        bank 5 is cleared and set again before ``LEND_IDLE`` rises, twice:
        with two micro-ops held in the queue behind a full window and no
        tokens, and with twelve posted while the clear is performed. In the
        overlap part, two ``LEND`` writes to one pseudo-channel, the second
        clearing bank 5, meet a bank-5 micro-op held on a link behind a full
-       queue, placed 3, 2, 1 and 0 cycles before the clear. In the landing
-       part, with ``tRREFD`` of 1, an entry for closed bank 2 of
-       pseudo-channel 24 lands in the cycle of a lend-start ``REFPB`` to
+       holder, placed 3, 2, 1 and 0 cycles before the clear. A holder takes
+       ``CANDIDATES + 2 + 128 + 4`` entries, with ``CANDIDATES`` read from
+       the model's parameter, and a full window takes ``CANDIDATES + 2``.
+       In the landing part, with ``tRREFD`` of 1, an entry for closed bank 2
+       of pseudo-channel 24 lands in the cycle of a lend-start ``REFPB`` to
        bank 8, while a token is held that a host ``ACT`` keeps bank 4 from
        using. In the race part, two holders with full queues each keep one
        word on a link, and a contract error drops the first in cycle R of
@@ -249,7 +288,12 @@ Top level (``caracara_nmci``)
        exactly the late micro-ops dropped. Landing: the bank 2 micro-op
        issues. Race: the write is performed in the cycle the bench
        predicted, ``LEND_IDLE[1]`` stays 0 while the word on the other
-       link is held
+       link is held. Cases: both relend rounds, a full holder in all four
+       overlap attempts (its contract error drops exactly one word at the
+       crossbar), a late word into the partition and one at the crossbar,
+       the landing (entry lands at the end of h+6 in the cycle the
+       ``REFPB`` is decided, ``ACT`` in the next decision) and the race
+       (predicted cycle R, one word dropped at the crossbar per holder)
      -
    * - ``refresh``
      - ``REFI`` of 128. Pseudo-channel 2 lends bank group 3 while its host
@@ -334,22 +378,49 @@ Partition (``nmci_partition``)
    * - ``errors``
      - Contract rules 1 to 3, entries arriving for a pseudo-channel in error
        or disabled, entries for unlent banks. The error on pseudo-channel 4
-       is held as at the top.
-     - ``STATUS``, ``DROPPED``, a refresh during the error
+       is held as at the top. In the refresh part, one micro-op opens each
+       lent bank of pseudo-channel 1, and the first refresh ``PRE`` seen on
+       ``tsv_cmd`` is answered by a host ``ACT`` of its bank that leaves
+       ``tRP`` after it, in the first cycle in which the ``REFPB`` could
+       leave. The ``ACT`` keeps every DRAM rule and breaks rule 1.
+     - ``STATUS``, ``DROPPED``, a refresh during the error. Refresh part:
+       ``CONTRACT_ERROR``, the ``ACT`` between the task's ``PRE`` and its
+       ``REFPB``, a second ``PRE`` between them, no ``REFPB`` into an open
+       bank
    * - ``registers``
      - Every register of the partition over the register bus, refused and
        unmapped accesses.
      - response two cycles after the request
    * - ``full_queue``
      - Queue full with every credit taken, four lanes on one pseudo-channel,
-       same-address order.
-     - credits, scoreboard
+       same-address order. First, in the guard part, with no refresh, a
+       ``WR`` to a bank whose group is lent whole becomes the oldest
+       candidate of pseudo-channel 6 behind six ``RD`` commands, and 60
+       younger ``RD`` commands to open banks of the three other groups
+       follow it, one every ``tCCDS`` cycles. Then the same with the
+       ``WR``'s group lent in part, so that rule 4 forbids the ``WR`` while
+       ``tWTRL`` is 12.
+     - credits, scoreboard. Guard part: the ``WR`` leaves at most
+       ``16 + tRTW + 4`` cycles after it became the oldest. With its group
+       lent in part, all 60 younger ``RD`` commands issue, and the ``WR`` is
+       dropped at the reclaim
    * - ``budget``
      - Four settings of tokens, period and withheld grants.
      - tokens
    * - ``reset``
      - Two partition resets in mid-traffic, a lend at once after each.
-     - reset values
+     - reset values, the reset floor
+   * - ``ownership``
+     - Every bank of every pseudo-channel reclaimed between its lend-start
+       ``PRE`` and ``REFPB``, group reclaims behind full queues,
+       pseudo-channels disabled under traffic, a host ``ACT`` that breaks
+       rule 1 on every lent bank in turn, whatever task runs on it, and
+       single lends and reclaims under host and micro-op traffic.
+     - ``LEND_IDLE``, ``DROPPED``, scoreboard
+   * - ``timing``
+     - Five timing settings under traffic, a timed ``tRREFD`` drop between
+       host row commands, and rule 3 with a micro-op share of 0.
+     - scoreboard, no micro-op lost, ``STATUS``
 
 Design review
 -------------
@@ -384,6 +455,26 @@ Each serious finding of the design review is covered as follows.
      - ``lend_reclaim``
    * - Activate tokens per period
      - budget check in every top run, partition ``budget``
+   * - Grants and tokens at the entry of a ``ck`` reset
+     - entry part of ``ck_reset``, the reset-entry and ``link_ready`` checks
+       at every ``ck`` reset
+   * - Rules from commands before a ``ck`` reset
+     - floor part of ``ck_reset``, partition ``reset``, the monitor's floor
+       check at every reset of both benches
+   * - ``REFPB`` after a host ``ACT`` that breaks rule 1
+     - refresh part of partition ``errors``, partition ``ownership``
+   * - Window with waiting entries
+     - ``lend_reclaim`` (loads sized from ``CANDIDATES``), ``full_queue``,
+       the candidate sweep
+   * - ``tRC`` from a host ``ACT`` of a bank lent at once
+     - activate part of ``timing``
+   * - Column rate on one pseudo-channel
+     - ``single_pc``
+   * - Candidate count 3 to 9
+     - the candidate sweep
+   * - Column held back by younger columns of the other direction, and no
+       hold-back behind a column that rule 4 forbids
+     - guard part of partition ``full_queue``
    * - Partition bench
      - the partition runs above
 
@@ -421,7 +512,13 @@ Figures
    * - ``pc_column_per_kcycle``
      - ``single_pc``
      - Micro-op column commands of pseudo-channel 9 per 1000 cycles over 1500
-       cycles, after 400 cycles of warm-up.
+       cycles, after 400 cycles of warm-up, on the read stream whose bank
+       group changes from each micro-op to the next.
+   * - ``pc_column_random_group_per_kcycle``
+     - ``single_pc``
+     - The same over 1500 cycles after 600 cycles of warm-up, on reads to a
+       random group from all four links. ``tCCDL`` bounds this stream in
+       the DRAM itself, and it has no goal.
    * - ``mixed_fill_pct``
      - ``mixed``
      - Column slots of channels 0 to 3 that the host left empty and that
@@ -437,7 +534,8 @@ Figures
        ``tsv_cmd``.
 
 The goals for these figures are the specification's and stand in the
-sign-off limits of the top level.
+sign-off limits of the top level. ``pc_column_random_group_per_kcycle`` has no
+goal and is reported beside ``pc_column_per_kcycle``.
 
 Reference mixed trace
 ---------------------
@@ -625,6 +723,66 @@ The log ``four_state.log`` in ``build/four_state/LEVEL_VIEW/`` ends with a
 table of the samples and unknown samples of each output, and the run passes
 when it holds ``FOUR-STATE PASS``.
 
+Candidate sweep
+---------------
+
+The design and its model must match cycle for cycle at every ``CANDIDATES``
+from 3 to 9, while sign-off runs the benches at the default of 3 only. You run
+the top bench at every count, outside sign-off, with:
+
+.. code-block:: sh
+
+   make bench-sweep
+   make bench-sweep SWEEP_VALUES="5 8"
+
+For each count n the rule copies ``rtl/`` and ``model/`` into
+``build/sweep/Cn/``, changes the default of every ``CANDIDATES`` parameter in
+the copy, and runs every run of the bench section of
+``designs/caracara_nmci.json`` in the simulator. The bench reads the count
+from the model's parameter wherever it sizes a load, so its runs need no
+change. Each log is ``build/sweep/Cn/RUN.log``, and the table
+``build/sweep/summary.txt`` has one row for each count and run. The target
+fails when a run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``CANDIDATES``
+     - The count of the copy.
+   * - ``run``
+     - The run, named after its plusargs (``random_seed3`` for
+       ``+test=random +seed=3``).
+   * - ``result``
+     - ``pass`` or ``fail`` from the last line, ``crash`` for a log without
+       one.
+   * - ``model``
+     - ``match``, or the number of cycles in which ``tsv_cmd``,
+       ``link_ready`` or an AHB response differed from the model and the
+       first such cycle.
+   * - ``figures``
+     - The ``FIGURE`` lines but ``host_latency_cycles``, and the reason of a
+       failed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Variable
+     - Default
+     - Use
+   * - ``SWEEP_VALUES``
+     - 3 to 9
+     - The counts to run
+   * - ``SWEEP_JOBS``
+     - 4
+     - Runs at a time, each on one simulator thread
+   * - ``SIM_SEED``
+     - 1
+     - The simulator's seed
+
 Mutants and coverage
 --------------------
 
@@ -640,7 +798,7 @@ macro's write clock inverted and ``none_open`` stuck at 1, are equivalent in
 zero-delay simulation and unreachable without a broken contract,
 respectively.
 
-At the top the benches catch 28 of the 30 general mutants and 18 of the 20
+At the top the benches catch 28 of the 30 general mutants and 19 of the 20
 control mutants. The run ``timing``, the ``HRDATA`` check after each ``hclk``
 reset and the full queue on pseudo-channel 25 were added for the top's
 mutants, and later the landing and race parts of ``lend_reclaim`` and the
@@ -651,10 +809,20 @@ finds the maintenance engine busy, a ``REFPB`` closely followed by an ``ACT``,
 an entry that lands while the pseudo-channel issues a command, ``tRRDL`` after
 a ``ck`` reset in partition 1, and the flush race of F2. The top bench already
 holds the twelve runs that sign-off allows, so the parts extend existing runs.
-They add 1,951 cycles, 1.9% of the cycles of all runs. The landing and race parts rest on
-fixed pipeline latencies. The race part fails if cycle R differs from its
-prediction, but the landing part checks only that its micro-op issues, so a
-change of latency would stop it from reaching its case without failing.
+They add 1,951 cycles, 1.9% of the cycles of all runs. The landing and race
+parts rest on fixed pipeline latencies, and the overlap and race parts on the
+number of entries a pseudo-channel holds. Each part therefore counts its case
+when it occurs, from what the bench sees at the ports, and the run fails when
+a case was not reached.
+
+The activate part of ``timing`` was added for the control mutant in which a
+host ``ACT`` of bank 7 of pseudo-channel 29 does not load the bank's ``tRC``
+count. It shows only when the bank is lent right after that ``ACT`` and a
+micro-op ``ACT`` follows the lend-start within ``tRC``, which needs a ``tRC``
+longer than ``tRAS``, the ``LEND`` write, the 12-cycle wait, ``tRP`` and
+``tRFC`` together. With the floor and entry parts of ``ck_reset`` and the
+goal stream of ``single_pc``, the new parts add about 6,700 cycles, 6.5% of
+the cycles of all runs.
 
 Both remaining general survivors are equivalent. The enable of a lane input
 clock gate stuck at 1 is one, because the captured entry is read only in the
@@ -665,12 +833,7 @@ exactly when it is not kept, so it takes the kept word or the first new word,
 and synthesis turns that path's select into the kept flag, which the outer
 select then overrides.
 
-Two control mutants survive. In one, a host ``ACT`` of bank 7 of
-pseudo-channel 29 does not load the bank's ``tRC`` count. It shows only when
-the bank is lent right after that ``ACT`` and a micro-op ``ACT`` follows the
-lend-start within ``tRC``. That needs a ``tRC`` longer than ``tRAS``, the
-``LEND`` write, the 12-cycle wait, ``tRP`` and ``tRFC`` together, and no run
-has such a case yet. The other inverts the compare that loads the
+One control mutant survives. It inverts the compare that loads the
 ``REFPB`` wait of the latest bank when a host ``REFAB`` leaves, on
 pseudo-channel 2. The running wait can exceed the new value there only when
 ``SPACING`` has just lowered ``tRREFD``, and the wait of the other banks,
@@ -682,35 +845,9 @@ software sequence.
 Every partition run ends with a sweep that reads the timing registers,
 ``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
 pseudo-channel, compares them with the model, then clears ``STATUS`` and
-``DROPPED`` and reads them again. The runs ``ownership`` (every bank
-reclaimed between its lend-start ``PRE`` and ``REFPB``, group reclaims behind
-full queues, pseudo-channels disabled under traffic, single lends under host
-and micro-op traffic) and ``timing`` (five timing settings, a timed
-``tRREFD`` drop, rule 3 with a micro-op share of 0) were added for the
-mutants.
+``DROPPED`` and reads them again. The runs ``ownership`` and ``timing``
+were added for the mutants.
 
 Line and branch coverage reaches the bar of 90% at both levels. The
 partition leaves one line and one branch uncovered, the saturation of
 ``DROPPED`` at 65,535, which a run would need some 65,000 cycles to reach.
-
-One difference between the RTL and the model is known and left out of the
-runs: when the host breaks rule 1 with an ``ACT`` to a lent bank between a
-refresh task's ``PRE`` and its ``REFPB``, the RTL still sends the ``REFPB``
-into the open bank and the model holds it back. The specification does not
-say which is right after such a contract error; the partition bench keeps
-its rule-1 ``ACT`` away from that window.
-
-A second difference is known at the top and left out of the runs. When
-``rst_n`` falls while the links keep a pseudo-channel busy with
-``UOP_FAW_SHARE`` of 3, the RTL can still put a micro-op ``ACT`` on
-``tsv_cmd`` five and six cycles after ``rst_n`` was sampled low, while the
-model leaves those slots empty (seen in a variant of ``ck_reset`` with
-pseudo-channels 8 to 11 enabled). The interface states when each level leaves
-a ``ck`` reset but not when it enters one: the top enters two cycles before the
-partitions, whose choices in between may still use a token granted before. The
-model gates each activate grant by the top's running state, while the RTL's
-activate budget gates its grants only by the partitions' running state, so in
-the first cycle after the top's reset it can still grant a token. The same
-difference showed in ``ck_reset`` itself with 6 candidates (run 014).
-``ck_reset`` keeps its micro-op share at 1 until the specification settles
-the entry.
