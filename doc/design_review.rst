@@ -7,7 +7,11 @@ worked through, its severity, the fix now in the specification, and the test or
 run that covers it. Runs named ``test=NAME`` are runs of the top testbench;
 ``partition test=NAME`` are runs of the partition testbench. A second round
 (rows R2-1 to R2-4) worked cases against the plan and the requirements after
-the specification was written.
+the specification was written. Rows T-1 to T-6 are faults that the benches
+found at other values of ``CANDIDATES`` after the first full pass, and rows
+R3-1 to R3-11 come from a third review, of the changes made for them and for
+the performance goals, by a reviewer who saw only the requirements and the
+changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +193,159 @@ the specification was written.
      - A credit is one staging slot, returned when its entry leaves staging; a
        full queue stalls staging.
      - ``test=full_queue`` (four links to one empty pseudo-channel)
+   * - T-1
+     - At 6 candidates the RTL put a micro-op ``ACT`` on ``tsv_cmd`` five
+       cycles after ``rst_n`` fell and the model sent nothing. The budget
+       gated its grants by the partitions' running state alone, and in the
+       top's reset its phase-0 flag made the bucket look full.
+     - serious
+     - The budget grants nothing in a cycle in which either level is in
+       reset, ``budget_expire`` is set by the top's reset, and ``act_grant``
+       and ``link_ready`` are low in any cycle whose reset is asserted
+       (Specification, Activate budget; Clocks, resets and scan; Interface,
+       Reset behaviour).
+     - entry part of ``test=ck_reset`` (five resets aimed at one grant), the
+       reset-entry and ``link_ready`` checks at every ``ck`` reset, the
+       candidate sweep
+   * - T-2
+     - At 5 candidates a host ``REFPB`` left 78 cycles before a ``ck`` reset
+       and the block's own ``REFPB`` to the bank followed 181 cycles later,
+       against a ``tRFC`` of 220. The reset had cleared what the bank state
+       knew.
+     - serious
+     - The bank state starts as if every command to every bank had output
+       cycle F+1 with each per-bank rule at its field's largest value: no
+       ``PRE`` before F+63, no ``ACT`` or ``REFPB`` before F+255
+       (Specification, Bank state; Interface, Reset behaviour).
+     - floor part of ``test=ck_reset`` (``tRFC`` 250, the bank lent as soon
+       as the top runs), partition ``test=reset``, the monitor's floor check
+       after every reset of both benches
+   * - T-3
+     - A host ``ACT`` that breaks rule 1 between a refresh task's ``PRE`` and
+       its ``REFPB``: the RTL sent the ``REFPB`` into the open bank, the model
+       held it back, and the specification said neither.
+     - moderate
+     - A task's next command is ``PRE`` while its bank is open, so it sends
+       ``PRE`` again and never a ``REFPB`` into an open bank (Specification,
+       Maintenance).
+     - refresh part of partition ``test=errors``, partition
+       ``test=ownership``
+   * - T-4
+     - ``lend_reclaim`` sized its overlap load for a window of 3, and its
+       landing part rested on fixed pipeline latencies, so at other counts
+       it failed or could stop reaching its case without failing.
+     - moderate
+     - The load is ``CANDIDATES + 2 + 128 + 4`` with the count read from the
+       model, and each directed case is counted as it occurs and checked at
+       the end of the run (Verification, top testbench).
+     - ``test=lend_reclaim`` at every count of the candidate sweep
+   * - T-5
+     - Control mutant 103, a host ``ACT`` that fails to load its bank's
+       ``tRC`` count, could be reached and survived.
+     - moderate
+     - A run with ``tRC`` of 127 and short ``tRAS``, ``tRP`` and ``tRFC`` in
+       which the host opens a bank and lends it at once, so that the
+       micro-op ``ACT`` waits for ``tRC`` from the host's ``ACT``.
+     - activate part of ``test=timing``
+   * - T-6
+     - The benches ran at the default of 3 only, so faults that other counts
+       reach stayed hidden.
+     - moderate
+     - ``make bench-sweep`` runs every top bench run at each count from 3 to
+       9, outside CI (Verification, Candidate sweep).
+     - run 016
+   * - R3-1
+     - ``tFAW`` of 24: a micro-op ``ACT`` decided in Y+3 leaves in Y+4, and
+       the host, no longer bound by rule 3 once nothing is owned, sends four
+       ``ACT`` commands in the next 21 cycles.
+     - serious
+     - Host contract rule 6 keeps rules 1 to 3 for the longest of ``tRC``,
+       ``tRFC``, ``tWR`` and ``tFAW`` from the cycle ``rst_n`` is asserted
+       (Interface, Host contract).
+     - the monitor keeps the host's ``tFAW`` share through each ``ck``
+       reset, ``test=ck_reset``
+   * - R3-2
+     - The timing registers hold reset values after a reset, and the text
+       did not say with which value a rule is timed, so a ``tRFC`` of 250 in
+       the DRAM against 220 in the register could be broken after a lend.
+     - serious
+     - A counter is loaded with the value in force when the state takes in
+       the earlier command, a shared counter keeps the longer count, and
+       software programs the registers first and waits 256 cycles before a
+       ``LEND`` write (Specification, Bank state; Interface, Software
+       sequence).
+     - floor part of ``test=ck_reset`` (the lend comes earlier than the
+       sequence allows, so only the reset floor keeps ``tRFC``)
+   * - R3-3
+     - The flush count had no starting point and could count an entry twice
+       once the window gained waiting entries.
+     - moderate
+     - The partition records the entries that entered its input register and
+       have not yet landed, and an entry lands once, as a candidate or a
+       waiting entry (Specification, Reclaim).
+     - relend, race and landing parts of ``test=lend_reclaim``,
+       ``ownership.m``
+   * - R3-4
+     - "As if every command had left in cycle F" allowed a ``PRE`` decided in
+       F+62, one cycle before the stated floor.
+     - moderate
+     - The start state is stated for output cycle F+1 (Specification, Bank
+       state).
+     - floor part of ``test=ck_reset`` (lend-start ``PRE`` decided in F+63)
+   * - R3-5
+     - "In reset from cycle n" was undefined, so ``link_ready`` could read as
+       high in X+2 and a transfer could be taken in the cycle the top's
+       reset was asserted.
+     - moderate
+     - A level is in reset in a cycle in which its reset register is
+       asserted, and ``link_ready`` and ``act_grant`` are forced low then
+       (Specification, Clocks, resets and scan).
+     - ``link_ready`` checks at every ``ck`` reset of both benches
+   * - R3-6
+     - The response of an AHB transfer at the reset's edges was not given.
+     - moderate
+     - Every transfer performed from Y+2 gets ERROR, and a partition write
+       whose effect falls in the partitions' reset is lost (Interface, Reset
+       behaviour).
+     - ``test=ck_reset`` (ERROR in reset, an access in the first cycle after
+       the reset)
+   * - R3-7
+     - The age of the oldest candidate was not defined after an empty window
+       or a drop.
+     - minor
+     - The age is 0 in the first cycle a candidate is the oldest, in every
+       such case (Specification, Issue).
+     - ``test=timing`` (hold-back part)
+   * - R3-8
+     - Age order alone lets an older ``WR`` wait without end while younger
+       ``RD`` commands issue every ``tCCDS`` cycles and keep restarting
+       ``tRTW``.
+     - serious
+     - Once the oldest candidate is 16 cycles old and eligible with a column
+       command next, younger candidates' column commands are held back
+       (Specification, Issue).
+     - ``test=timing`` (hold-back part)
+   * - R3-9
+     - The claim that at most one refresh task starts in any ``REFI / 8``
+       cycles did not hold for the spread refresh phases.
+     - minor
+     - The spread was measured and not taken (run 016), so the claim is
+       gone.
+     - run 016
+   * - R3-10
+     - The column goal's stream was defined by bank group only, so a mixed
+       read and write stream could be reordered into the same group twice.
+     - minor
+     - The goal is measured on a read-only stream whose bank group changes
+       from each micro-op to the next (Specification, Latency and
+       throughput).
+     - ``test=single_pc``
+   * - R3-11
+     - The window's bound was not stated as a sentence verification could
+       use, the sizes predated the change, and the maintenance text was
+       long.
+     - editorial
+     - ``|C| + |N| + r <= CANDIDATES + 2`` is stated, the freeze sizes are
+       marked as before the change, and the task's next command is given in
+       one sentence.
+     - none needed

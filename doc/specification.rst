@@ -129,8 +129,13 @@ has an open flag and, for banks opened by a micro-op, the open row. ``ACT`` open
 a bank. ``PRE``, ``PREA`` and ``REFPB`` close it (``REFAB`` acts as ``REFPB`` on
 every bank of its pseudo-channel).
 
-Each rule is timed by a counter that is loaded, when the state takes in the
-earlier command X, with the register value in force in that cycle.
+Each rule is timed by a counter. When the state takes in the earlier command
+X, the counter is loaded with the register value in force in that cycle, and a
+counter that several rules share keeps the longer of its count and the new
+value. With the timing registers unchanged a reload never shortens a wait, and
+the registers change only while no bank is owned and at least 256 cycles
+before a ``LEND`` write (chapter Interface, Software sequence), so every rule
+from every earlier command holds (legality rule 2).
 
 After a ``ck`` reset the partition knows none of the commands that left
 before it, and the timing registers hold their reset values. The bank state
@@ -285,12 +290,8 @@ then clears its bank's due flag.
 Refresh walks the 16 banks of the pseudo-channel, one bank every ``REFI``
 cycles, so that each lent bank is refreshed once in every ``16*REFI`` cycles
 (the DRAM's refresh interval) however many banks are lent. The refresh timer
-of local pseudo-channel p (0 to 7) holds ``32 * (8 - p)`` in the first cycle
-out of reset, and the refresh pointer holds bank 15. With ``REFI`` at its reset
-value of 256 these are ``REFI - p * REFI / 8``, so the pointers of the eight
-pseudo-channels of a partition move in different cycles, 32 cycles apart,
-instead of together. A later ``REFI`` write keeps these offsets. In each
-cycle in which the timer holds 1, it reloads ``REFI`` (as then
+holds ``REFI`` in the first cycle out of reset and the refresh pointer holds
+bank 15. In each cycle in which the timer holds 1, it reloads ``REFI`` (as then
 in force) and the pointer moves to the next bank; otherwise the timer counts
 down. When the pointer moves onto a bank that is ``LENT`` in that cycle, the
 bank's refresh becomes due at the end of the cycle. If it is still due then,
@@ -314,30 +315,23 @@ pending maintenance.
 
 The choice is the maintenance engine's next command if it is legal, otherwise
 the next command of the oldest eligible candidate whose next command is legal
-and which is not passed over, otherwise nothing.
+and which is not held back, otherwise nothing.
 
-To save read-write turnarounds, the choice keeps to the direction of the
-pseudo-channel's last column command while it can. The last column command is
-the latest ``RD`` or ``WR`` (host or micro-op, ``RDA`` and ``WRA`` included)
-that the bank state has taken in, and it reads as ``RD`` after reset. An
-eligible candidate is passed over in cycle t when all of these hold:
-
-1. Its next command is a column command in the other direction than the last
-   column command.
-2. A younger eligible candidate has a legal column command in the same
-   direction as the last column command.
-3. The oldest candidate's age is below 16.
-
-A candidate's age is 0 in the first cycle in which it is the oldest candidate
-(also after an empty window, or after the previous oldest left or was dropped)
-and rises by one in each later cycle, up to 16. With the window empty there is
-no age. Once the oldest candidate's age is 16 and its next command is a column
-command, no younger candidate's column command is chosen, so that a column
-command cannot be held back without end by younger columns in the other
-direction. With both rules, a candidate waits at most 16 cycles as the oldest
-before the plain age order holds for it, and at most ``16 * CANDIDATES``
-cycles of preference in all. Per-bank order is kept, because a candidate with
-an older candidate of the same bank is never eligible.
+Age order alone could hold a column command back without end: while younger
+candidates issue reads every ``tCCDS`` cycles, an older write never gets past
+``tRTW``, and the same holds for a read behind writes. The oldest candidate
+therefore has an age, which is 0 in the first cycle in which it is the oldest
+candidate (also after an empty window, or after the previous oldest left or
+was dropped) and rises by one in each later cycle, up to 16. With the window
+empty there is no age. Once the oldest candidate's age is 16, and it is
+eligible with a column command as its next command that legality rule 4
+allows, every younger candidate's column command is held back. Rule 4 is left
+out because a column that it forbids stays illegal for as long as the lent
+banks and the timing registers stay as they are, and holding the younger
+columns back behind it would stop the pseudo-channel. The oldest column then waits only for its own
+rules, and a candidate is the oldest for at most 16 cycles plus those rules.
+Per-bank order is kept, because a candidate with an older candidate of the
+same bank is never eligible.
 
 The two pseudo-channels of a channel then share the channel's slots. If both
 chose commands for the same slot, a maintenance command wins over a candidate's;
