@@ -10,6 +10,11 @@ set -uo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 mkdir -p build/signoff_build
 jobs=${SIGNOFF_JOBS:-4}
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
 status=0
 failed=()
 
@@ -60,7 +65,7 @@ run four_state make --no-print-directory four-state-all
 
 # Run the whole sign-off of each level, the partition first
 for level in nmci_partition caracara_nmci; do
-    run "signoff_$level" signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+    run "signoff_$level" signoff run signoff/$level.toml -j "$jobs" "${record[@]}" --out build/signoff/$level
     grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" build/signoff_build/signoff_$level.log | cut -c1-200
 done
 
