@@ -220,8 +220,9 @@ interleaver first precharges and refreshes each newly lent bank (the
 lend-start sequence) before any micro-op reaches it.
 
 The interleaver times each rule from a host command with the timing registers
-in force when the command leaves, so the registers must hold the DRAM's
-values before the host commands that precede a lend. After a ``ck`` reset,
+in force in the cycle before the command leaves on ``tsv_cmd``, so the
+registers must hold the DRAM's values before the host commands that precede a
+lend. After a ``ck`` reset,
 program the timing registers first, and wait 256 cycles after the reset ends
 or after any timing-register write before the next ``LEND`` write.
 
