@@ -8,162 +8,243 @@ software with its ``LEND`` writes, one compute-unit link with its micro-ops on
 their way through ingress, crossbar, lanes, staging, queue and window, and the
 interleaver's ownership engine with its maintenance tasks, refresh debt, flush
 and contract error. The pipeline model (``protocol/pipeline.m``) follows one
-channel with its two pseudo-channels through the issue loop: candidate windows,
-bank tables, the host commands inside the legality horizon, the slot sharing
-between the pseudo-channels and the activate token loop. Both are checked with
-Rumur (Debian package ``rumur``, version 2025.02.02).
+channel with its two pseudo-channels through the issue loop: windows of
+candidates and waiting entries with their refill, bank tables, the host
+commands inside the legality horizon, the age guard, the slot
+sharing between the pseudo-channels and the activate token loop. Both are
+checked with Rumur (Debian package ``rumur``, version 2025.02.02).
 
 Running the checks
 ------------------
 
 Run ``make model`` from the root, or ``make -C protocol model``. It runs
-outside CI and takes about ten minutes. Each run writes its model with the
-run's constants to ``build/protocol/RUN/RUN.m``, generates C with
-``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it
-with a limit of 300 s. Runs that must give a counterexample search on one
-thread instead, so that their traces repeat from run to run. The log, with the
-trace of any counterexample, is in ``build/protocol/RUN/RUN.log``. You can run
-one check alone, for example ``make -C protocol flush-overlap``.
+outside CI and takes about 8 minutes with ``-j 2``. Each run writes its model
+with the run's constants to ``build/protocol/RUN/RUN.m``, generates C with
+``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -lpthread``, runs it
+with a limit of 300 s and prints the states, the rules fired and the time.
+Runs that must give a counterexample search on one thread instead, so that
+their traces repeat from run to run. The log, with the trace of any
+counterexample, is in ``build/protocol/RUN/RUN.log``. You can run one check
+alone, for example ``make -C protocol flush-overlap``.
 
 The constants at the top of each model choose its size, the actors that take
 part, and the proposed specification changes. A run that keeps the
 specification as written must give its counterexample, and it fails if a
 different property fails or none does. A run with the proposed changes must
 pass. The make target fails on any other outcome and on a run that exceeds
-300 s. The times in the table are those of the verifier alone, and generation and
-compilation add about 7 s per run.
+300 s. The times in the table are those of the verifier alone, and generation
+and compilation add about 7 s per run. The longest run, ``slots``, takes about
+3.5 minutes.
 
-.. list-table:: Runs, from one ``make model`` on a shared 15-core machine
+.. list-table:: Runs, from one ``make model -j 2`` on a shared 15-core machine
    :header-rows: 1
-   :widths: 18 10 40 10 12 10
+   :widths: 17 9 34 8 8 9 9 6
 
    * - Run
      - Model
      - Configuration
      - Expected
+     - Result
      - States
+     - Rules fired
      - Time (s)
    * - ``flush``
      - ownership
      - host idle, 1 bank, 2 micro-ops, changes F1 and F2
      - pass
+     - passed
      - 17,715
+     - 75,335
      - 2
    * - ``flush-spec``
      - ownership
      - as ``flush``, specification as written
      - F1
+     - found F1
      - 26,082
+     - 92,407
      - 2
    * - ``flush-relend``
      - ownership
      - as ``flush`` without change F1
      - F1
+     - found F1
      - 20,472
-     - 1
+     - 74,556
+     - 2
    * - ``flush-overlap``
      - ownership
      - as ``flush-spec``, software waits for ``LEND_IDLE`` before it lends
        again
      - F2
+     - found F2
      - 9,093
+     - 32,428
      - 0
    * - ``flush-wait``
      - ownership
      - as ``flush-overlap`` with change F2
      - pass
+     - passed
      - 5,414
+     - 20,597
      - 1
    * - ``flush-two-banks``
      - ownership
      - as ``flush`` with 2 banks, no progress check
      - pass
+     - passed
      - 2,461,649
-     - 99
+     - 12,434,477
+     - 106
    * - ``handover``
      - ownership
      - host active, 1 bank, 2 micro-ops, 2 rows, changes F1 and F2
      - pass
+     - passed
      - 127,596
-     - 59
+     - 580,415
+     - 60
    * - ``refresh-spec``
      - ownership
      - refresh, 2 banks, host row commands, no reclaims, rule 4 as written
      - F3
+     - found F3
      - 9,130
+     - 62,680
      - 2
    * - ``refresh-open``
      - ownership
      - as ``refresh-spec`` with ``tRP`` of 4, changes F3 and refresh first
      - F4
+     - found F4
      - 25,475
-     - 6
+     - 152,178
+     - 7
    * - ``refresh-churn``
      - ownership
      - as ``refresh-spec`` with reclaims and change F3, no progress check
      - F4
+     - found F4
      - 340,428
-     - 104
+     - 2,499,408
+     - 93
    * - ``refresh``
      - ownership
      - as ``refresh-churn`` with ``tRP`` of 4 and changes F3 and F4
      - pass
+     - passed
      - 789,206
-     - 57
+     - 4,912,872
+     - 54
    * - ``refresh-progress``
      - ownership
      - as ``refresh`` without reclaims, with the progress check
      - pass
+     - passed
      - 26,838
+     - 134,960
      - 3
    * - ``contract-spec``
      - ownership
      - host may break the contract, 1 bank, 1 micro-op, no progress check
      - F5
+     - found F5
      - 1,212
+     - 1,755
      - 0
    * - ``contract``
      - ownership
      - as ``contract-spec`` with change F5
      - pass
-     - 773,176
-     - 73
+     - passed
+     - 758,476
+     - 10,603,845
+     - 89
    * - ``slots``
      - pipeline
      - 2 pseudo-channels, host on one, 1 bank, 2 rows, reads
      - pass
-     - 353,667
-     - 24
+     - passed
+     - 1,660,635
+     - 23,095,799
+     - 209
    * - ``slots-masks-only``
      - pipeline
      - as ``slots`` without the second-half bypass
      - P1
-     - 999
+     - found P1
+     - 1,047
+     - 1,161
      - 0
    * - ``spacing``
      - pipeline
      - 1 pseudo-channel with micro-ops, host, 2 banks, reads and writes
      - pass
-     - 70,780
-     - 3
+     - passed
+     - 632,800
+     - 6,169,656
+     - 61
    * - ``tokens``
      - pipeline
      - 2 pseudo-channels and one more requester, token loop, host idle
      - pass
-     - 52,704
-     - 2
+     - passed
+     - 238,464
+     - 2,149,056
+     - 20
    * - ``tokens-late-bucket``
      - pipeline
      - as ``tokens`` with the bucket reloaded at the end of the phase-0 cycle
      - P2
-     - 3,483
-     - 0
+     - found P2
+     - 12,475
+     - 68,250
+     - 2
    * - ``maintenance``
      - pipeline
      - 2 pseudo-channels, maintenance tasks at any time, host idle
      - pass
-     - 59,064
-     - 2
+     - passed
+     - 277,512
+     - 1,951,150
+     - 17
+   * - ``maintenance-two-banks``
+     - pipeline
+     - as ``maintenance`` with 1 pseudo-channel, 2 banks,
+       1 row, reads and writes
+     - pass
+     - passed
+     - 312,096
+     - 1,556,672
+     - 12
+   * - ``refill``
+     - pipeline
+     - 1 pseudo-channel with micro-ops, host, 2 banks,
+       reads, queue reads and bypass, 2 waiting entries
+     - pass
+     - passed
+     - 172,327
+     - 2,667,026
+     - 22
+   * - ``age-guard``
+     - pipeline
+     - 1 pseudo-channel, host idle, 2 banks, reads and
+       writes, refill as in ``refill``, wait bound of 5
+     - pass
+     - passed
+     - 12,288
+     - 89,240
+     - 1
+   * - ``age-guard-off``
+     - pipeline
+     - as ``age-guard`` without the hold at the age
+       limit, wait bound of 20
+     - P3
+     - found P3
+     - 19,544
+     - 132,894
+     - 5
 
 Ownership model
 ---------------
@@ -204,6 +285,22 @@ the constants it needs, and ``protocol/Makefile`` lists them.
    * - Banks, micro-ops in flight, rows
      - 16, unlimited, 65,536
      - 1 or 2, 2, 1 or 2
+   * - Candidates, waiting entries
+     - 3, 2
+     - 1, 1
+
+The micro-ops that have landed form the window, oldest first. The oldest is the
+candidate and the other waits behind it, so every run with two micro-ops meets
+a waiting entry. A waiting entry is dropped under the same conditions as a
+candidate. The flush counts an entry when it lands, as a candidate or a waiting
+entry, whether it is kept or dropped. With two micro-ops the free space never
+runs out, so an entry lands whenever the queue lets it, one per cycle. The runs
+reach as many states as with two candidates, because a bank that a second
+candidate would open can also have been opened by an earlier micro-op. A
+maintenance task sends ``PRE`` whenever the bank state shows its bank open, so
+a bank that the host opens again after the task's ``PRE`` is closed before the
+``REFPB``. This matters only in the run ``contract``, where the host may break
+the contract.
 
 A command that a bank does not expect is an error: ``ACT`` to an open bank,
 ``RD`` to a closed bank, ``REFPB`` to an open bank, and a host ``ACT`` or
@@ -243,7 +340,8 @@ properties:
 
 Cover properties make each run prove that its main events happen: a micro-op
 reads its bank, a bank returns to the host, a lend-start ends, the partition
-counts entries for its flush, a refresh ends, and a contract error is flagged.
+counts entries for its flush, a waiting entry is dropped, a refresh ends, and a
+contract error is flagged.
 
 The model leaves out the other pseudo-channels, except that the refresh runs
 let the host fill row slots with commands for the other pseudo-channel of the
@@ -259,21 +357,35 @@ state are not modelled. With the host on its own banks, the handover run has
 one bank, so host traffic to one bank while another is lent is covered only by
 the refresh runs, which have two banks but no micro-ops. The refresh runs
 replace micro-ops by an ``ACT`` that the scheduler may send to a lent bank
-whenever no maintenance is pending.
+whenever no maintenance is pending. With one candidate there is no younger
+column command, so the age guard plays no part in this model.
 
 Pipeline model
 --------------
 
-The pipeline model has the candidate window of each pseudo-channel (2 entries,
-oldest first), its bank table (1 or 2 banks, open flag, open row, one timer),
-the distances from the last ``ACT``, ``REFPB``, ``RD`` and ``WR`` of every
-origin, the host commands of output cycles T to T+2, and the token loop with
-request register, grant, token, bucket and expiry. Each cycle every
-pseudo-channel chooses its maintenance command if legal, otherwise its oldest
-eligible candidate with a legal command, and the two choices share the
-channel's slots as the specification states. The only bypass is the one that
-rule 1 of section Legality needs, from the ``ACT`` decisions of the previous
-cycle to the row slot of T (finding P1).
+The pipeline model has the window of each pseudo-channel (2 candidates and
+behind them 1 or 2 waiting entries, oldest first), its queue reads in flight,
+its bank table (1 or 2 banks, open flag, open row, one timer), the distances
+from the last ``ACT``, ``REFPB``, ``RD`` and ``WR`` of every origin, the
+age of the oldest candidate, the host commands of output cycles T to T+2, and the token loop with request
+register, grant, token, bucket and expiry. Each cycle every pseudo-channel
+chooses its maintenance command if legal, otherwise its oldest eligible
+candidate with a legal command that the age guard does not hold back. The two choices share the channel's slots as the
+specification states. The only bypass is the one that rule 1 of section
+Legality needs, from the ``ACT`` decisions of the previous cycle to the row slot
+of T (finding P1).
+
+At the end of each cycle the window is rebuilt as section Queue and window
+states: the candidates that stay, the waiting entries, the queue reads issued
+in the previous cycle and the bypassed entries, in that order. The first two
+entries are the candidates of the next cycle. In the runs ``refill``,
+``age-guard`` and ``age-guard-off`` the queue and staging are a source that can always supply
+entries. In each cycle it either issues one or two queue reads within the free
+space or bypasses entries, at most the free space and at most two minus the
+reads that land. The bank, row and direction of an entry are chosen when it
+lands. The other runs let at most one entry land per cycle, by the bypass,
+whenever the window has room. That is a part of what the specification allows,
+and it keeps those runs within the time limit.
 
 .. list-table:: Scaled values of the pipeline model
    :header-rows: 1
@@ -289,16 +401,19 @@ cycle to the row slot of T (finding P1).
      - 2, 2, 3
    * - ``tRRD``, ``tRREFD``, ``tCCD``, ``tRTW``, ``tWTR``
      - 2 to 12
-     - 2
+     - 2 (``tRTW`` of 3 in the age-guard runs)
    * - ``tFAW``, ``UOP_FAW_SHARE``
      - 18, 1
      - 4, 1
    * - ``TOKENS``, ``PERIOD``
      - 16, 32
      - 1, 4
-   * - ``CANDIDATES``
-     - 8
-     - 2
+   * - ``CANDIDATES``, waiting entries
+     - 3, 2
+     - 2, 1 (2 in the runs ``refill``, ``age-guard`` and ``age-guard-off``)
+   * - Age limit of the oldest candidate
+     - 16
+     - 3
 
 The model checks that no two commands meet in one row or column slot, that
 the second half of a micro-op ``ACT`` never meets a host row command, that
@@ -309,16 +424,100 @@ each pseudo-channel keeps its ``tFAW`` share, that at most ``TOKENS`` micro-op
 with the host idle every maintenance task ends within 5 cycles. The bound of 5
 is tight at the model's timings: ``tRAS`` after the bank's last ``ACT``, then
 ``tRP``, one slot lost to the other pseudo-channel's ``ACT`` second half and one
-lost to its maintenance command on the priority bit. Cover properties show that
-both pseudo-channels compete for a slot, that a host command inside the horizon
-holds back a candidate, that a candidate waits behind an older one to its bank,
-that tokens are granted and that maintenance commands are chosen.
+lost to its maintenance command on the priority bit.
 
-The model leaves out ownership (every bank is lent and ``LENT``), the queue
-(new entries join the window at any time), bank groups, ``tRC``, ``tWR``,
-``tRTP`` and rule 4 of section Legality. The host sends at most one command per
-cycle, on one pseudo-channel, and keeps no rule among its own commands. The
-other 30 pseudo-channels of the activate budget are one extra requester.
+For the window, the model checks in every state that the entries and the
+queue reads in flight number at most ``CANDIDATES`` plus the waiting entries,
+and that no entry lands in a full window. The rebuild keeps the window in the
+order in which the entries landed, so the order check covers the refill too.
+
+The age guard answers finding P3, an oldest column command that younger
+column commands in the other direction hold back without end. The age of the
+oldest candidate is 0 in the first cycle in which it is the oldest and rises
+by one in each later cycle in which it stays, up to the age limit. The model
+scales the limit of 16 down to 3 (constant ``AGE_LIMIT``) to keep the runs
+small, and the bound below was also measured at 2, 4 and 6. At the limit, when
+the oldest candidate is eligible and its next command is ``RD`` or ``WR``,
+every younger candidate's column command is held back, while younger row
+commands can still be chosen. The model has no bank groups, so the exemption
+for a column that rule 4 of section Legality forbids never applies.
+
+In the runs ``age-guard`` and ``age-guard-off``, with the host idle, the model
+checks that the oldest candidate leaves the window at most ``WAIT_LIMIT``
+cycles after the cycle in which it became the oldest. With the guard the bound
+is the age limit plus ``tRTW - 1``, which is 5. From age 3 on no younger
+column command is chosen, so the last younger ``RD`` is decided at age 2 at
+the latest, and the oldest ``WR`` is legal ``tRTW`` cycles after it. The bound
+is tight (a bound of 4 fails), and with age limits of 2, 4 and 6 the tight
+bound is again the age limit plus 2. Without the guard the run
+``age-guard-off`` finds the wait of P3 with a bound of 20.
+
+Cover properties show that both pseudo-channels compete for a slot, that a host
+command inside the horizon holds back a candidate, that a candidate waits
+behind an older one to its bank, that an entry waits behind the candidates,
+that two entries land in one cycle, that queue reads fill the free space, that
+the oldest candidate reaches the age limit, that the oldest column command
+holds back a younger legal one, that tokens are granted and that
+maintenance commands are chosen.
+
+The model leaves out ownership (every bank is lent and ``LENT``, so nothing is
+dropped), the contents and capacity of the queue and staging, credits, bank
+groups, ``tRC``, ``tWR``, ``tRTP`` and rule 4 of section Legality. The host
+sends at most one command per cycle, on one pseudo-channel, and keeps no rule
+among its own commands. The other 30 pseudo-channels of the activate budget are
+one extra requester. Runs with one bank hold the oldest candidate's age at 0,
+because no younger candidate is eligible there and the age changes nothing.
+The wait bound is checked with one pseudo-channel and without maintenance. With
+maintenance the model can owe a refresh again as soon as a task ends, which
+holds back an ``ACT`` without end, and with two pseudo-channels the run takes
+longer than 300 s. Only the oldest candidate's wait is bounded, and the wait of
+a younger candidate, which follows from it, is not checked on its own. A
+turnaround preference on the direction of the last column command was
+measured and left out of the design (run 016), so the model keeps no
+direction.
+
+The waiting entries make the pipeline runs larger. The runs
+that existed before have these figures with one window of 2 candidates and with
+the new window:
+
+.. list-table:: Pipeline runs before and after the waiting entries
+   :header-rows: 1
+
+   * - Run
+     - States before
+     - Time before (s)
+     - States now
+     - Time now (s)
+   * - ``slots``
+     - 353,667
+     - 21
+     - 1,660,635
+     - 209
+   * - ``slots-masks-only``
+     - 999
+     - 0
+     - 1,047
+     - 0
+   * - ``spacing``
+     - 70,780
+     - 2
+     - 632,800
+     - 61
+   * - ``tokens``
+     - 52,704
+     - 2
+     - 238,464
+     - 20
+   * - ``tokens-late-bucket``
+     - 3,483
+     - 1
+     - 12,475
+     - 2
+   * - ``maintenance``
+     - 59,064
+     - 1
+     - 277,512
+     - 17
 
 Findings
 --------
@@ -330,10 +529,10 @@ again during its reclaim (section Ownership of banks sends ``RECLAIMING`` to
 ``LENDING``), and both documents now check rules 1 and 2 in delay stage 1.
 
 The specification and the Interface now carry the proposed changes of F1 to
-F4 and P2 (sections Maintenance, Issue, Activate budget and Reclaim, and rule 4
-of the host contract). Each finding stays open in the sign-off pending list
-until the RTL, the reference model and a testbench run that follows its test
-case agree with it.
+F4, P2 and P3 (sections Maintenance, Issue, Activate budget and Reclaim, and
+rule 4 of the host contract). A finding is closed once the RTL, the reference
+model and a testbench run that follows its test case agree with it, and chapter
+Verification lists those runs.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +568,11 @@ case agree with it.
      - A grant in the phase-0 cycle from the old bucket lets a period carry
        ``TOKENS + 1`` activates.
      - State that the phase-0 grant uses the reloaded bucket.
+   * - P3
+     - In age order, younger column commands can hold back the oldest
+       candidate's column command without end.
+     - At age 16, choose no younger candidate's column command while the
+       oldest candidate is eligible with a column command next.
 
 F1. An old micro-op runs after a re-lend
    The specification, section Reclaim, keeps old micro-ops from running after a
@@ -540,10 +744,34 @@ P2. The bucket in the phase-0 cycle
    Change: the bucket holds ``TOKENS`` during the phase-0 cycle, and the grant
    of that cycle takes from it. Run ``tokens`` passes with it.
 
+P3. An oldest column waits without end behind younger columns
+   Each pseudo-channel chooses the oldest eligible candidate whose next command
+   is legal. The oldest candidate's column command can be illegal in every
+   cycle in which a younger candidate's column command in the other direction
+   is legal, so the younger one is chosen each time. Reads to another bank at
+   the ``tCCD`` rate keep an oldest ``WR`` illegal by ``tRTW`` for as long as
+   they come. In the run ``age-guard-off`` a ``WR`` to bank 1 becomes the
+   oldest candidate in model cycle 5, and from cycle 7 on a read to bank 0 is
+   chosen in every other cycle, each landing in the cycle before. Each read is
+   2 cycles after the one before, so the ``WR`` never meets ``tRTW`` of 3, and
+   it is still the oldest candidate in cycle 25.
+
+   Test case: program ``tRTW`` above ``tCCDS``, keep the host idle, and post a
+   ``WR`` to an open bank followed by a stream of ``RD`` micro-ops to a bank of
+   another group at one every ``tCCDS`` cycles. The ``WR`` must be decided
+   within ``16 + tRTW`` cycles after it became the oldest candidate.
+
+   Change: the oldest candidate has an age, and once the age is 16 and the
+   oldest candidate is eligible with a column command next that rule 4 of
+   section Legality allows, no younger candidate's column command is chosen.
+   Run ``age-guard`` passes with it.
+
 The remaining pipeline checks pass: slot sharing and the ``ACT`` two-slot rule
-(``slots``), every spacing rule to a host command inside the horizon and the
-per-bank order (``spacing``), the token loop with request register, grant and
-expiry (``tokens``), and the bound on maintenance delay (``maintenance``).
+(``slots``), every spacing rule to a host command inside the horizon, the
+per-bank order (``spacing``), the token loop with request register, grant and expiry
+(``tokens``), the bound on maintenance delay (``maintenance``), the same
+checks with two banks, reads and writes (``maintenance-two-banks``), and the
+window fill with queue reads and two landings per cycle (``refill``).
 
 Decisions
 ---------
@@ -583,5 +811,6 @@ proposed gap length. The progress properties ask only that some continuation
 reaches the goal, so starvation is checked only where a bounded property
 exists (``REFRESH_OVERDUE``, maintenance delay). The runs
 ``flush-two-banks``, ``refresh-churn``, ``refresh``, ``contract-spec`` and
-``contract`` skip the progress check to stay within 300 s, and a handover with
-two lent banks, which takes more than 300 s, was not run.
+``contract`` skip the progress check to stay within 300 s. A handover with
+two lent banks and an age-guard run with two pseudo-channels take more than
+300 s and are left out.

@@ -27,11 +27,15 @@ SLOTS := HOST_ON=1 HOST_PCS=1 SECOND_PC=1 BANKS=1 ROWS=2 WRITES=0
 SPACING := HOST_ON=1 HOST_PCS=1 SECOND_PC=0 BANKS=2 ROWS=1 WRITES=1
 BUDGET := HOST_ON=0 TOKENS_ON=1 BANKS=1 ROWS=2 WRITES=0
 MAINTENANCE := HOST_ON=0 MAINTENANCE_ON=1 BANKS=1 ROWS=2 WRITES=0 MAINTENANCE_LIMIT=5
+REFILL := HOST_ON=1 HOST_PCS=1 SECOND_PC=0 BANKS=2 ROWS=1 WRITES=0 QUEUE_ON=1 WAITING=2
+OLDEST := HOST_ON=0 SECOND_PC=0 BANKS=2 ROWS=1 WRITES=1 QUEUE_ON=1 WAITING=2 T_RTW=3 DMAX=3 \
+  BOUND_WAIT=true
 
 OWNERSHIP_RUNS := flush flush-spec flush-relend flush-overlap flush-wait flush-two-banks \
   handover refresh-spec refresh-open refresh-churn refresh refresh-progress \
   contract-spec contract
-PIPELINE_RUNS := slots slots-masks-only spacing tokens tokens-late-bucket maintenance
+PIPELINE_RUNS := slots slots-masks-only spacing tokens tokens-late-bucket maintenance \
+  maintenance-two-banks refill age-guard age-guard-off
 RUNS := $(OWNERSHIP_RUNS) $(PIPELINE_RUNS)
 
 $(OWNERSHIP_RUNS): MODEL := ownership
@@ -39,7 +43,7 @@ $(PIPELINE_RUNS): MODEL := pipeline
 
 # Search for counterexamples on one thread, so that their traces repeat
 COUNTEREXAMPLE_RUNS := flush-spec flush-relend flush-overlap refresh-spec refresh-open \
-  refresh-churn contract-spec slots-masks-only tokens-late-bucket
+  refresh-churn contract-spec slots-masks-only tokens-late-bucket age-guard-off
 $(COUNTEREXAMPLE_RUNS): THREADS := 1
 
 # Runs with the proposed changes pass, and the others give their counterexample
@@ -84,6 +88,14 @@ tokens-late-bucket: SETTINGS := $(BUDGET) BUCKET_LOADED_IN_PHASE0=false
 tokens-late-bucket: EXPECT := tokens: more micro-op ACTs in a budget period than TOKENS
 maintenance: SETTINGS := $(MAINTENANCE)
 maintenance: EXPECT := pass
+maintenance-two-banks: SETTINGS := $(MAINTENANCE) SECOND_PC=0 BANKS=2 ROWS=1 WRITES=1
+maintenance-two-banks: EXPECT := pass
+refill: SETTINGS := $(REFILL)
+refill: EXPECT := pass
+age-guard: SETTINGS := $(OLDEST) WAIT_LIMIT=5
+age-guard: EXPECT := pass
+age-guard-off: SETTINGS := $(OLDEST) WAIT_LIMIT=20 AGE_GUARD=false
+age-guard-off: EXPECT := wait: a candidate stays the oldest longer than WAIT_LIMIT cycles
 
 .PHONY: model $(RUNS)
 
@@ -107,6 +119,7 @@ $(RUNS):
 	timeout $(TIME_LIMIT) $(OUT)/$@/$@ > $(OUT)/$@/$@.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(grep -o '[0-9]* states' $(OUT)/$@/$@.log | tail -1 || true); \
+	rules=$$(grep -o '[0-9]* rules fired' $(OUT)/$@/$@.log | tail -1 || true); \
 	if [ $$status -eq 124 ]; then \
 	  echo "model: $@ FAILED, no result within $(TIME_LIMIT) s" >&2; exit 1; \
 	fi; \
@@ -115,11 +128,11 @@ $(RUNS):
 	    grep -m1 -E 'failed|violated|deadlock' $(OUT)/$@/$@.log >&2 || true; \
 	    echo "model: $@ FAILED, see $(OUT)/$@/$@.log" >&2; exit 1; \
 	  fi; \
-	  echo "model: $@ passed, $$states in $$seconds s"; \
+	  echo "model: $@ passed, $$states, $$rules in $$seconds s"; \
 	else \
 	  if [ $$status -ne 1 ] || ! grep -qF '$(EXPECT)' $(OUT)/$@/$@.log; then \
 	    grep -m1 -E 'failed|violated|deadlock' $(OUT)/$@/$@.log >&2 || true; \
 	    echo "model: $@ FAILED, the expected counterexample did not appear" >&2; exit 1; \
 	  fi; \
-	  echo "model: $@ gave its counterexample, $$states in $$seconds s"; \
+	  echo "model: $@ gave its counterexample, $$states, $$rules in $$seconds s"; \
 	fi

@@ -5,6 +5,7 @@ const
   BANKS: 1;
   ROWS: 2;
   UOPS: 2;
+  CANDIDATES: 1;
   LEND_VALUES: 2;
 
   -- timing
@@ -262,7 +263,7 @@ end;
 function MaintenanceCmd(): Cmd;
 begin
   if task = T_NONE then return C_NONE; end;
-  if !task_pre_done & (task != T_REFRESH | bank_open[task_bank]) then
+  if bank_open[task_bank] | (!task_pre_done & task != T_REFRESH) then
     return C_PRE;
   end;
   return C_REFPB;
@@ -301,10 +302,21 @@ begin
   return C_PRE;
 end;
 
+-- the oldest CANDIDATES entries of the window are candidates, the rest wait
+function Waiting(i: Uop): boolean;
+var older: 0..UOPS;
+begin
+  older := 0;
+  for j: Uop do
+    if Older(j, i) & uop[j].place = WINDOW then older := older + 1; end;
+  end;
+  return older >= CANDIDATES;
+end;
+
 function Eligible(i: Uop): boolean;
 var b: Bank;
 begin
-  if uop[i].place != WINDOW then return false; end;
+  if uop[i].place != WINDOW | Waiting(i) then return false; end;
   b := uop[i].bank;
   if contract_error | !lend_part[b] | own[b] != LENT then return false; end;
   if task != T_NONE then
@@ -499,6 +511,7 @@ var
   u_found: boolean;
   head: UopOrNone;
   landed: 0..UOPS;
+  waiting_dropped: boolean;
   next_place: array[Uop] of Place;
   was_live: array[Uop] of boolean;
   new_uop: UopOrNone;
@@ -778,6 +791,7 @@ begin
   u_found := marked & !exists i: Uop do InIngress(i) & uop[i].covered end;
   head := HeadIndex();
   landed := 0;
+  waiting_dropped := false;
   for i: Uop do
     was_live[i] := Live(i);
     if flushed then
@@ -797,6 +811,7 @@ begin
               next_place[i] := FREE;
             elsif Dropping(uop[i].bank) then
               next_place[i] := FREE;
+              if Waiting(i) then waiting_dropped := true; end;
             end;
           case STAGED:
             if landed < lands then
@@ -1001,6 +1016,8 @@ begin
   cover "the partition counts entries for its flush"
     FLUSH_ON = 0 | POSTS = 0 | exists i: Uop do Live(i) & uop[i].awaited end;
   cover "a refresh ends" REFRESH_ON = 0 | refreshed;
+  cover "a waiting entry is dropped"
+    POSTS = 0 | RECLAIMS = 0 | UOPS <= CANDIDATES | waiting_dropped;
   cover "a contract error is flagged" !HOST_MAY_BREAK | error_set;
 
   if host_breaks then broken := true; end;

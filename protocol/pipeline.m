@@ -6,6 +6,7 @@ const
   BANKS: 1;
   ROWS: 2;
   CANDIDATES: 2;
+  WAITING: 1;
   HORIZON: 2;
 
   -- timing, scaled down, every spacing to a host command within the horizon
@@ -22,6 +23,8 @@ const
   TOKENS: 1;
   PERIOD: 4;
   MAINTENANCE_LIMIT: 5;
+  AGE_LIMIT: 3;
+  WAIT_LIMIT: 3;
 
   -- actors
   HOST_ON: 1;
@@ -31,16 +34,29 @@ const
   TOKENS_ON: 0;
   OTHER_REQUESTERS: 1;
   MAINTENANCE_ON: 0;
+  QUEUE_ON: 0;
+
+  -- checks
+  BOUND_WAIT: false;
 
   -- readings that the specification leaves open
   SECOND_HALF_BYPASS: true;
   BUCKET_LOADED_IN_PHASE0: true;
+
+  -- rules that a run can leave out
+  AGE_GUARD: true;
+
+  -- entry contents, by bank, row and direction
+  VALUES: BANKS*ROWS*(1+WRITES);
 
 type
   Pc: 0..PCS-1;
   Bank: 0..BANKS-1;
   Row: 0..ROWS-1;
   Slot: 0..CANDIDATES-1;
+  Position: 0..CANDIDATES+WAITING-1;
+  Fill: 0..CANDIDATES+WAITING;
+  Landing: 0..2;
   Ahead: 0..HORIZON;
   Distance: 0..DMAX;
   FawDistance: 0..T_FAW;
@@ -76,7 +92,10 @@ type
   end;
 
   PseudoChannel: record
-    window: array[Slot] of Entry;
+    window: array[Position] of Entry;
+    reads: Landing;
+    age: 0..AGE_LIMIT;
+    wait: 0..WAIT_LIMIT;
     bank: array[Bank] of BankState;
     all: Spacing;
     uop: Spacing;
@@ -91,8 +110,12 @@ type
   end;
 
   HostChoice: 0..HOST_ON*(3+WRITES)*HOST_PCS;
-  ArrivalChoice: 0..BANKS*ROWS*(1+WRITES);
-  SecondArrivalChoice: 0..SECOND_PC*BANKS*ROWS*(1+WRITES);
+  ReadChoice: 0..2*QUEUE_ON;
+  EntryChoice: 0..VALUES;
+  YoungerEntryChoice: 0..VALUES*QUEUE_ON;
+  SecondPcReadChoice: 0..2*QUEUE_ON*SECOND_PC;
+  SecondPcEntryChoice: 0..VALUES*SECOND_PC;
+  SecondPcYoungerEntryChoice: 0..VALUES*QUEUE_ON*SECOND_PC;
   OtherChoice: 0..TOKENS_ON*OTHER_REQUESTERS;
   OwedChoice: 0..MAINTENANCE_ON;
 
@@ -276,6 +299,17 @@ begin
 end;
 
 
+-- Age guard
+
+-- Rule 4 is not modelled, so it never exempts the oldest column.
+function HeldBack(p: Pc; s: Slot): boolean;
+begin
+  if !AGE_GUARD | s = 0 then return false; end;
+  if !Eligible(p, 0) then return false; end;
+  return pc[p].age = AGE_LIMIT & IsColumn(NextCmd(p, 0)) & IsColumn(NextCmd(p, s));
+end;
+
+
 -- Environment guards
 
 function HostOpOf(h: HostChoice): Cmd;
@@ -296,10 +330,33 @@ begin
   return true;
 end;
 
-function ArrivalAllowed(p: Pc; a: 0..BANKS*ROWS*(1+WRITES)): boolean;
+function Filled(p: Pc): Fill;
+var n: Fill;
 begin
-  if a = 0 then return true; end;
-  return !pc[p].window[CANDIDATES-1].valid;
+  n := 0;
+  for s: Position do
+    if pc[p].window[s].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- Queue reads issued now land at the end of the next cycle. Entries that land
+-- now are the reads of the last cycle and then the bypassed ones.
+function RefillAllowed(p: Pc; reads: ReadChoice; first: EntryChoice;
+                       second: YoungerEntryChoice): boolean;
+var free: -2..CANDIDATES+WAITING; landing: Landing; bypass: -2..2;
+begin
+  if first = 0 & second != 0 then return false; end;
+  landing := 0;
+  if first != 0 then landing := landing + 1; end;
+  if second != 0 then landing := landing + 1; end;
+  bypass := landing - pc[p].reads;
+  if bypass < 0 then return false; end;
+  free := CANDIDATES + WAITING - Filled(p) - pc[p].reads;
+  if reads > 0 then
+    return bypass = 0 & reads <= free;
+  end;
+  return bypass <= free;
 end;
 
 
@@ -308,12 +365,15 @@ end;
 startstate
 begin
   for p: Pc do
-    for s: Slot do
+    for s: Position do
       pc[p].window[s].valid := false;
       undefine pc[p].window[s].bank;
       undefine pc[p].window[s].row;
       undefine pc[p].window[s].write;
     end;
+    pc[p].reads := 0;
+    undefine pc[p].age;
+    undefine pc[p].wait;
     for b: Bank do
       pc[p].bank[b].open := false;
       undefine pc[p].bank[b].row;
@@ -348,10 +408,11 @@ end;
 
 -- One ck cycle
 
-ruleset h: HostChoice; a0: ArrivalChoice; a1: SecondArrivalChoice; other: OtherChoice;
-        owe0: OwedChoice; owe1: OwedChoice do
+ruleset h: HostChoice; r0: ReadChoice; e0: EntryChoice; y0: YoungerEntryChoice;
+        r1: SecondPcReadChoice; e1: SecondPcEntryChoice; y1: SecondPcYoungerEntryChoice;
+        other: OtherChoice; owe0: OwedChoice; owe1: OwedChoice do
 rule "cycle"
-  HostAllowed(h) & ArrivalAllowed(0, a0) & ArrivalAllowed(1, a1)
+  HostAllowed(h) & RefillAllowed(0, r0, e0, y0) & RefillAllowed(1, r1, e1, y1)
   & (owe0 = 0 | !Pending(0)) & (owe1 = 0 | !Pending(1))
 ==>
 var
@@ -374,13 +435,17 @@ var
   c: Cmd;
   found: boolean;
   out: HostCmd;
-  arrival: ArrivalChoice;
-  last: 0..CANDIDATES;
+  entries: array[0..1] of EntryChoice;
+  value: 0..VALUES-1;
+  rebuilt: array[Position] of Entry;
+  kept: 0..CANDIDATES+WAITING+2;
+  oldest_stays: boolean;
   newest: HostCmd;
 begin
   out := host[0];
 
   -- choose per pseudo-channel, maintenance first, then the oldest eligible candidate
+  -- that the age guard does not hold back
   for p: Pc do
     choice[p] := NONE;
     choice_slot[p] := CANDIDATES;
@@ -397,7 +462,7 @@ begin
     if choice[p] = NONE then
       found := false;
       for s: Slot do
-        if !found & Eligible(p, s) then
+        if !found & Eligible(p, s) & !HeldBack(p, s) then
           c := NextCmd(p, s);
           if Legal(p, c, pc[p].window[s].bank)
              & (c != ACT1 | (TokenReady(p) & !Pending(p) & pc[p].faw >= T_FAW)) then
@@ -422,6 +487,16 @@ begin
   cover "a candidate waits behind an older one to its bank"
     exists s: Slot do pc[0].window[s].valid & !Eligible(0, s) end;
   cover "a maintenance command is chosen" MAINTENANCE_ON = 0 | by_engine[0] | by_engine[1];
+  cover "an entry waits behind the candidates" pc[0].window[CANDIDATES].valid;
+  cover "two entries land in one cycle" QUEUE_ON = 0 | y0 != 0;
+  cover "queue reads fill the free space"
+    QUEUE_ON = 0 | (pc[0].reads > 0 & Filled(0) + pc[0].reads = CANDIDATES + WAITING);
+  cover "the oldest candidate reaches the age limit"
+    BANKS = 1 | (pc[0].window[0].valid & pc[0].age = AGE_LIMIT);
+  cover "the oldest column holds back a younger legal column"
+    BANKS = 1 | exists s: Slot do
+      Eligible(0, s) & HeldBack(0, s) & Legal(0, NextCmd(0, s), pc[0].window[s].bank)
+    end;
 
   -- share the channel's slots between the two pseudo-channels
   for p: Pc do
@@ -511,6 +586,17 @@ begin
       if pc[p].task = WORKING & !(issued[p] & by_engine[p] & choice[p] = REFPB) then
         assert "maintenance: a task is held back by the block's own commands"
           pc[p].task_age < MAINTENANCE_LIMIT;
+      end;
+    end;
+  end;
+
+  -- bound the time a candidate stays the oldest while the host is idle
+  if BOUND_WAIT & HOST_ON = 0 then
+    for p: Pc do
+      if pc[p].window[0].valid & !(issued[p] & !by_engine[p] & choice_slot[p] = 0
+                                   & IsColumn(choice[p])) then
+        assert "wait: a candidate stays the oldest longer than WAIT_LIMIT cycles"
+          pc[p].wait < WAIT_LIMIT;
       end;
     end;
   end;
@@ -645,32 +731,58 @@ begin
     end;
   end;
 
-  -- remove issued candidates and add arrivals at the tail
+  -- rebuild the window: staying candidates, waiting entries, queue reads, bypass
   for p: Pc do
     alias ch: pc[p] do
-    if issued[p] & IsColumn(choice[p]) & !by_engine[p] then
-      for s: Slot do
-        if s >= choice_slot[p] & s < CANDIDATES - 1 then
-          ch.window[s] := ch.window[s + 1];
+    if p = 0 then
+      entries[0] := e0;
+      entries[1] := y0;
+    else
+      entries[0] := e1;
+      entries[1] := y1;
+    end;
+    oldest_stays := ch.window[0].valid;
+    kept := 0;
+    for s: Position do
+      undefine rebuilt[s];
+      rebuilt[s].valid := false;
+    end;
+    for s: Position do
+      if ch.window[s].valid then
+        if issued[p] & IsColumn(choice[p]) & !by_engine[p] & choice_slot[p] = s then
+          if s = 0 then oldest_stays := false; end;
+        else
+          rebuilt[kept] := ch.window[s];
+          kept := kept + 1;
         end;
       end;
-      ch.window[CANDIDATES - 1].valid := false;
-      undefine ch.window[CANDIDATES - 1].bank;
-      undefine ch.window[CANDIDATES - 1].row;
-      undefine ch.window[CANDIDATES - 1].write;
     end;
-    if p = 0 then arrival := a0; else arrival := a1; end;
-    if arrival != 0 then
-      last := CANDIDATES;
-      for s: Slot do
-        if last = CANDIDATES & !ch.window[s].valid then last := s; end;
+    for k: 0..1 do
+      if entries[k] != 0 then
+        assert "window: an entry lands in a full window" kept < CANDIDATES + WAITING;
+        value := entries[k] - 1;
+        rebuilt[kept].valid := true;
+        rebuilt[kept].bank := value % BANKS;
+        rebuilt[kept].row := (value / BANKS) % ROWS;
+        rebuilt[kept].write := value / (BANKS * ROWS) = 1;
+        kept := kept + 1;
       end;
-      if last < CANDIDATES then
-        ch.window[last].valid := true;
-        ch.window[last].bank := (arrival - 1) % BANKS;
-        ch.window[last].row := ((arrival - 1) / BANKS) % ROWS;
-        ch.window[last].write := (arrival - 1) / (BANKS * ROWS) = 1;
-      end;
+    end;
+    ch.window := rebuilt;
+    if p = 0 then ch.reads := r0; else ch.reads := r1; end;
+
+    -- age the oldest candidate, which is new when the previous one left
+    if !ch.window[0].valid then
+      undefine ch.age;
+      undefine ch.wait;
+    elsif oldest_stays then
+      -- With one bank no younger candidate is eligible and the age changes
+      -- nothing, so one-bank runs hold it at 0 to keep the state space small.
+      if ch.age < AGE_LIMIT & (BANKS > 1 | BOUND_WAIT) then ch.age := ch.age + 1; end;
+      if BOUND_WAIT & ch.wait < WAIT_LIMIT then ch.wait := ch.wait + 1; end;
+    else
+      ch.age := 0;
+      ch.wait := 0;
     end;
     end;
   end;
@@ -696,3 +808,11 @@ begin
   end;
 end;
 end;
+
+
+-- Window fill
+
+invariant "window: more entries and queue reads than the window holds"
+  forall p: Pc do
+    Filled(p) + pc[p].reads <= CANDIDATES + WAITING
+  end;
