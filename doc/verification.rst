@@ -219,7 +219,7 @@ Top level (``caracara_nmci``)
        78 cycles before a reset of 8 cycles, and the bank is lent as soon as
        the top runs. This is earlier than the software sequence allows, so
        that only the reset floor keeps ``tRFC``. After the traffic, in the
-       entry part, five resets are aimed at the activate grant of a
+       entry part, four resets are aimed at the activate grant of a
        micro-op for a closed lent bank of pseudo-channel 10, transferred in
        cycle h on an idle link. Edge Y falls from h+5 to h+7, and host
        ``MISC`` commands on pseudo-channel 11 hold the ``ACT`` back by 0, 1
@@ -821,7 +821,7 @@ count. It shows only when the bank is lent right after that ``ACT`` and a
 micro-op ``ACT`` follows the lend-start within ``tRC``, which needs a ``tRC``
 longer than ``tRAS``, the ``LEND`` write, the 12-cycle wait, ``tRP`` and
 ``tRFC`` together. With the floor and entry parts of ``ck_reset`` and the
-goal stream of ``single_pc``, the new parts add about 6,700 cycles, 6.5% of
+goal stream of ``single_pc``, the new parts add about 5,600 cycles, 5.5% of
 the cycles of all runs.
 
 Both remaining general survivors are equivalent. The enable of a lane input
