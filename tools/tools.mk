@@ -60,6 +60,31 @@ sim: $(KIT_STAMP)
 	@echo "sim: $(SIM_TOP) from $(SIM_LIST), seed $(SIM_SEED) $(SIM_PLUSARGS)"
 	$(POPPY) sim -f $(SIM_LIST) -v $(SIM_CELL_MODELS) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS)
 
+# Play a trace on the reference model alone
+# The run has no RTL and no cell models, so it needs no kit copy.
+TRACE ?= tests/cases/mixed_trace.hex
+MODEL_TRACE_DIR = build/model_trace
+MODEL_TRACE_TSV = $(MODEL_TRACE_DIR)/$(basename $(notdir $(TRACE))).tsv
+MODEL_TRACE_LOG = $(MODEL_TRACE_TSV:.tsv=.log)
+.PHONY: model-trace
+
+model-trace:
+	@if [ ! -f "$(TRACE)" ]; then echo "model-trace: the trace '$(TRACE)' is missing" >&2; exit 1; fi
+	@if ! command -v $(POPPY) > /dev/null; then echo "model-trace: the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+	@mkdir -p $(MODEL_TRACE_DIR)
+	@rm -f $(MODEL_TRACE_TSV) $(MODEL_TRACE_LOG)
+	@echo "model-trace: $(TRACE) on the reference model, log $(MODEL_TRACE_LOG)"
+	@start=$$(date +%s); \
+	status=0; \
+	$(POPPY) sim -f model/files.f -f tb/files_model_run.f --top model_run_tb --threads 1 --seed $(SIM_SEED) \
+	    +trace=$(TRACE) +tsv=$(MODEL_TRACE_TSV) 2>&1 | tee $(MODEL_TRACE_LOG) || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^MODEL-RUN PASS' $(MODEL_TRACE_LOG); then \
+	    echo "model-trace: the simulation failed or did not finish (exit $$status), see $(MODEL_TRACE_LOG)" >&2; exit 1; fi; \
+	if [ ! -s $(MODEL_TRACE_TSV) ]; then echo "model-trace: the run wrote no $(MODEL_TRACE_TSV)" >&2; exit 1; fi; \
+	lines=$$(tail -n +3 $(MODEL_TRACE_TSV) | wc -l); \
+	if [ $$lines -eq 0 ]; then echo "model-trace: no command in $(MODEL_TRACE_TSV)" >&2; exit 1; fi; \
+	echo "model-trace: $$lines lines in $(MODEL_TRACE_TSV) after $$(( $$(date +%s) - start )) s"
+
 # Prove the synthesized netlist equal to the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so the job
 # runs in the real build folder with its inputs one folder below.
