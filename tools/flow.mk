@@ -68,8 +68,8 @@ layout_script = $(layout_make) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(notdir $(base
 .PHONY: layout layout-netlist layout-clean layout-def layout-handoff check-floorplan report-outline report-paths report-congestion report-slvt partition-views
 
 # Hand the netlist and constraints to the flow
-# A new netlist or new constraints empty the results, since make is told not to
-# remake from them.
+# A new netlist or new constraints empty the variant's results, since make is
+# told not to remake from them. Other variants of the level keep theirs.
 layout-netlist: $(KIT_STAMP)
 	@if [ -z "$(filter $(LEVEL),$(LEVELS))" ]; then echo "layout: LEVEL must be one of $(LEVELS), not '$(LEVEL)'" >&2; exit 1; fi
 	@if [ ! -f "$(LAYOUT_NETLIST)" ]; then echo "layout: no netlist $(LAYOUT_NETLIST); run 'make synth LEVEL=$(LEVEL)' first" >&2; exit 1; fi
@@ -77,8 +77,8 @@ layout-netlist: $(KIT_STAMP)
 	@sdc=$$($(layout_make) print-FLOW_SDC | sed -n 's/^FLOW_SDC: //p'); \
 	if [ ! -f "$$sdc" ]; then echo "layout: no constraints $$sdc" >&2; exit 1; fi; \
 	if ! cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || ! cmp -s $$sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc; then \
-	    echo "layout: new netlist or constraints for $(LEVEL), its results emptied"; \
-	    rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects; \
+	    echo "layout: new netlist or constraints for $(LEVEL) $(LAYOUT_VARIANT), its results emptied"; \
+	    rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(LAYOUT_WORK)/objects/asap7/$(LEVEL)/$(LAYOUT_VARIANT); \
 	    mkdir -p $(LAYOUT_RESULTS); \
 	    cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
 	    cp $$sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
@@ -144,16 +144,20 @@ SLVT_CAP_PCT ?= 35
 report-slvt:
 	$(call layout_script,$(CURDIR)/scripts/report_slvt.tcl,$(LAYOUT_ODB),SLVT_CAP_PCT=$(SLVT_CAP_PCT))
 
-# Write the partition's LEF and Liberty, one corner a session
+# Write a level's LEF and Liberty into a folder from a stage, one corner a session
 # The views are written from constraints without the driving cell, which would
 # otherwise be counted into every arc.
+VIEW_CORNERS = slow fast typical
+write_views = for corner in $(VIEW_CORNERS); do \
+        echo "$@: $(LEVEL) $$corner corner from $(2)"; \
+        $(call layout_script,$(CURDIR)/flow/scripts/write_views.tcl,$(2),VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(1)) RUN_LOG_NAME_STEM=write_views_$$corner $(3)) || exit 1; \
+    done
+
+# Write the partition's views for the top
 partition-views:
 	@if [ "$(LEVEL)" != nmci_partition ]; then echo "partition-views: needs LEVEL=nmci_partition" >&2; exit 1; fi
 	@mkdir -p $(PARTITION_VIEWS)
-	@for corner in slow fast typical; do \
-	    echo "partition-views: $$corner from $(LAYOUT_ODB)"; \
-	    $(call layout_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LAYOUT_ODB),VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(PARTITION_VIEWS))) || exit 1; \
-	done
+	@$(call write_views,$(PARTITION_VIEWS),$(LAYOUT_ODB))
 	@if [ -f $(LAYOUT_RESULTS)/6_final.gds ]; then \
 	    cp $(LAYOUT_RESULTS)/6_final.gds $(PARTITION_VIEWS)/$(LEVEL).gds; \
 	    echo "partition-views: $(PARTITION_VIEWS)/$(LEVEL).gds from 6_final"; \
@@ -161,6 +165,39 @@ partition-views:
 	    rm -f $(PARTITION_VIEWS)/$(LEVEL).gds; \
 	    echo "partition-views: no GDS yet, so the top's GDS cannot be merged"; \
 	fi
+
+# Write the hand-off views of every level from its final stage
+VIEWS_DIR ?= build/views
+VIEW_MODES = func shift
+LEVEL_VIEWS = $(VIEWS_DIR)/$(LEVEL)
+# The top's settings give no typical corner, so its typical view reads the
+# kit's typical cells and the partition's typical view.
+VIEW_SETTINGS_caracara_nmci = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(abspath $(PARTITION_VIEWS))/nmci_partition_typical.lib'
+.PHONY: views level-views
+views:
+	@start=$$(date +%s); \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory level-views LEVEL=$$level || exit 1; \
+	done; \
+	echo "views: both levels in $(VIEWS_DIR) in $$(( $$(date +%s) - start )) s"
+
+level-views:
+	@if [ -z "$(filter $(LEVEL),$(LEVELS))" ]; then echo "views: LEVEL must be one of $(LEVELS), not '$(LEVEL)'" >&2; exit 1; fi
+	@for file in 6_final.odb 6_final.gds 6_final.spef; do \
+	    if [ ! -f $(LAYOUT_RESULTS)/$$file ]; then echo "views: $(LEVEL) has no $$file; run its layout to finish first" >&2; exit 1; fi; \
+	done
+	@rm -rf $(LEVEL_VIEWS)
+	@mkdir -p $(LEVEL_VIEWS)
+	@$(call write_views,$(LEVEL_VIEWS),6_final,VIEW_NETLISTS=1 $(VIEW_SETTINGS_$(LEVEL)))
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: $(LEVEL) $$mode constraints"; \
+	    $(call layout_script,$(CURDIR)/flow/scripts/write_mode_views.tcl,6_final,VIEW_MODE=$$mode VIEW_DIR=$(abspath $(LEVEL_VIEWS)) RUN_LOG_NAME_STEM=write_mode_views_$$mode) || exit 1; \
+	done
+	@cp $(LAYOUT_RESULTS)/6_final.gds $(LEVEL_VIEWS)/$(LEVEL).gds
+	@cp $(LAYOUT_RESULTS)/6_final.spef $(LEVEL_VIEWS)/$(LEVEL).spef
+	@cp $(LAYOUT_RESULTS)/6_final.odb $(LEVEL_VIEWS)/$(LEVEL).odb
+	@echo "views: $(LEVEL) in $(LEVEL_VIEWS)"
+	@ls -l $(LEVEL_VIEWS)
 
 # Check a routed stage before sign-off
 # The check's log and its design rule report go to LAYOUT_CHECK_DIR. Point
