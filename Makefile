@@ -100,6 +100,11 @@ BUMP_ORIGIN_X ?= 8.0
 power-sources:
 	python3 scripts/bump_sources.py --def $(BUMP_DEF) --origin-x $(BUMP_ORIGIN_X)
 
+# Check the hand-off views of both levels
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR)
+
 # Rebuild both levels to GDS, run the project's checks and the whole sign-off
 # of each level, outside CI
 signoff:

@@ -52,6 +52,10 @@ for step in \
     fi
 done
 
+# Write the hand-off views of both levels
+run views make --no-print-directory views
+run check_views make --no-print-directory check-views
+
 # Run the project's own checks of both levels
 for level in nmci_partition caracara_nmci; do
     run "floorplan_$level" make --no-print-directory check-floorplan LEVEL=$level LAYOUT_ODB=3_place

@@ -1,4 +1,4 @@
-# Partition views for one corner
+# Level views for one corner
 
 # Read one corner's libraries only
 # With several corners loaded, every view took the slow corner's clock-to-output.
@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Read the constraints without their driving cells and output slew limits
 # A driving cell on the clock port would be counted into every arc of the model,
-# and the limit that keeps each output buffer near its pin is the partition's own.
+# and the limit that keeps each output buffer near its pin is the level's own.
 set clock_tree_built [expr {[string index $stage 0] >= 4}]
 set ::clock_tree_built $clock_tree_built
 set source [open $::env(FLOW_SDC) r]
@@ -45,13 +45,44 @@ if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Write the Liberty of this corner, and the LEF once
+# Write the Liberty of this corner
 file mkdir $::env(VIEW_DIR)
-set liberty $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+set design $::env(DESIGN_NAME)
+set liberty $::env(VIEW_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $liberty
 puts "write_views: $liberty from $stage"
+
+# Write the LEF once, with the slow corner
 if {$corner eq "slow"} {
-    set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(VIEW_DIR)/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
     puts "write_views: $lef from $stage"
+}
+
+# Write the netlists once, with the slow corner, when asked
+if {$corner eq "slow" && [info exists ::env(VIEW_NETLISTS)] && $::env(VIEW_NETLISTS)} {
+    # Leave out the cells without logic, as the flow's own netlist does
+    set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL CORE_FEEDTHROUGH PAD_SPACER COVER COVER_BUMP RING}
+    set dropped {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set type [$master getType]
+            set signals 0
+            foreach terminal [$master getMTerms] {
+                if {[$terminal getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            set name [$master getName]
+            if {$type in $physical || [string match ENDCAP* $type]
+                || ($signals == 0 && [get_lib_cells -quiet */$name] eq "")} {
+                lappend dropped $name
+            }
+        }
+    }
+
+    # Write the netlist without and with supply pins, on the same cells
+    write_verilog -remove_cells $dropped $::env(VIEW_DIR)/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $dropped $::env(VIEW_DIR)/${design}_pg.v
+    puts "write_views: $::env(VIEW_DIR)/$design.v and ${design}_pg.v from $stage"
 }
