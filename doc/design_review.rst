@@ -204,7 +204,7 @@ changed specification.
        and ``link_ready`` are low in any cycle whose reset is asserted
        (Specification, Activate budget; Clocks, resets and scan; Interface,
        Reset behaviour).
-     - entry part of ``test=ck_reset`` (five resets aimed at one grant), the
+     - entry part of ``test=ck_reset`` (four resets aimed at one grant), the
        reset-entry and ``link_ready`` checks at every ``ck`` reset, the
        candidate sweep
    * - T-2

@@ -478,9 +478,10 @@ Each serious finding of the design review is covered as follows.
    * - Partition bench
      - the partition runs above
 
-The protocol model's findings F1 to F4 and P2 (chapter Protocol check) are
-covered by the relend, overlap and race parts of ``lend_reclaim``, the gap part
-of ``refresh`` and the phase-0 part of ``latency``. The race part reaches the
+The protocol model's findings F1 to F4, P2 and P3 (chapter Protocol check)
+are covered by the relend, overlap and race parts of ``lend_reclaim``, the gap
+part of ``refresh``, the phase-0 part of ``latency`` and the guard part of the
+partition's ``full_queue``. The race part reaches the
 exact race of F2, a pulse for an earlier write arriving in the cycle the later
 write takes effect, because the bench predicts cycle R of a write and times
 the contract error that drops the last word of the earlier record. One limit
