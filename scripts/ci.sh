@@ -40,6 +40,7 @@ for step in \
     "equiv-final LEVEL=caracara_nmci" \
     "scan-shift LEVEL=caracara_nmci" \
     "flat-timing" \
+    "check-pins" \
     "four-state LEVEL=nmci_partition FOUR_STATE_VIEW=rtl" \
     "four-state LEVEL=caracara_nmci FOUR_STATE_VIEW=rtl"; do
     echo "ci: make $step"

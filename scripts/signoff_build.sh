@@ -55,6 +55,7 @@ done
 # Write the hand-off views of both levels
 run views make --no-print-directory views
 run check_views make --no-print-directory check-views
+run check_pins make --no-print-directory check-pins
 
 # Run the project's own checks of both levels
 for level in nmci_partition caracara_nmci; do
