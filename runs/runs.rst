@@ -418,6 +418,32 @@ utilization is measured as the floorplan check measures it.
      - not measured
      - 71.1%
      - not measured
+   * - 017 partition
+     - 2026-12-21
+     - partition
+     - synthesis of 8f0de1b
+     - routed, whole sign-off, PASS
+     - +15.7
+     - 0
+     - +2.8
+     - 14
+     - 0
+     - 14,353
+     - 69.3%
+     - 7.7%
+   * - 017 top
+     - 2026-12-21
+     - top
+     - synthesis of 8f0de1b
+     - routed, whole sign-off, OPEN (mixed fill)
+     - +24.1
+     - 0
+     - +19.2
+     - 453
+     - 0
+     - 3,591
+     - 25.3%
+     - 20.6%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -433,3 +459,8 @@ out the fill cells as well as the macros.
 
 Run 014 is no layout run: it measures the top's performance goals at other
 values of ``CANDIDATES`` with the bench alone.
+
+Run 016 is no layout run either: it measures the goals at three candidates,
+each change alone and together, and runs the bench at every candidate count.
+Run 017 is ``make signoff`` from an empty build folder: both levels rebuilt,
+checked and signed off, with the pictures ``017_*_routed.png``.
