@@ -370,8 +370,14 @@ Partition (``nmci_partition``)
        and grants withheld.
      - DRAM rules, tokens
    * - ``lend_reclaim``
-     - As at the top, with the flush reports driven by the bench.
-     - scoreboard, ``LEND_IDLE``
+     - As at the top, with the flush reports driven by the bench. Then a
+       lend-start of bank 7 of pseudo-channel 6 while an ``ACT`` request of
+       bank 0 waits for a withheld grant, and, with ``tCCDS`` and ``tCCDL``
+       of 1, a lend-start of bank 4 of pseudo-channel 0 while ``RD``
+       commands to bank 0 leave in every cycle.
+     - scoreboard, ``LEND_IDLE``. The request is back within four cycles of
+       the ``REFPB``, and the lend-start ``PRE`` leaves in the cycle after
+       an ``RD``
    * - ``refresh``
      - As at the top, with pseudo-channel 7 in place of 17.
      - refresh interval, ``REFRESH_OVERDUE``
@@ -788,16 +794,84 @@ Mutants and coverage
 --------------------
 
 The sign-off command plants mutants in the RTL and runs every bench run on
-each. The partition's runs catch all 30 mutants of the general draw, one of
-them proved equivalent, and 19 of the 20 control mutants. The survivor,
-``task_kind == TASK_LEND_START`` stuck at 1 in the maintenance engine, is
-equivalent: that term is read only while the bank is ``LENDING``, and a
-``LENDING`` bank can carry no task but its lend-start, because a reclaim ends
-only at its own ``REFPB`` before the bank may leave ``RECLAIMING``. A second
-draw (seed 2) caught 28 of 30 and 20 of 20; its two survivors, the queue
-macro's write clock inverted and ``none_open`` stuck at 1, are equivalent in
-zero-delay simulation and unreachable without a broken contract,
-respectively.
+each. A mutant that no run catches gets a better run, unless no legal input
+sequence lets it change an output. The table gives the catch of the latest
+draw at each level, on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Level
+     - General draw
+     - Control draw
+     - Survivors
+   * - ``nmci_partition``
+     - 30 of 30
+     - 18 of 20
+     - two control mutants, both proved equivalent
+   * - ``caracara_nmci``
+     - 28 of 30
+     - 19 of 20
+     - two general mutants and one control mutant, all equivalent
+
+Partition
+~~~~~~~~~
+
+The runs as they stood left four survivors of the latest draw. Two are now
+caught by two parts at the end of ``lend_reclaim``, which add 1,757 cycles to
+that run, 1.8% of the cycles of all partition runs. The other two are
+equivalent.
+
+The first part answers a mutant that inverts the case match of ``LENDING`` in
+the state that bank 7 of pseudo-channel 6 would take if the running task
+ended. The maintenance engine then still reports a lend-start to come in the
+cycle after bank 7's own ``REFPB``, and the ``ACT`` request that should rise
+in the next cycle stays low for one cycle. This shows only when bank 7 is the
+last bank of its pseudo-channel to start while an ``ACT`` request waits. The
+part lends bank 0 of pseudo-channel 6, withholds every grant so that a
+micro-op for bank 0 keeps requesting, and then lends bank 7. The comparison
+of ``act_request`` with the model catches the missing cycle.
+
+The second part answers a mutant that holds bit 2 of the last candidate's
+bank at 1 on pseudo-channel 0. A maintenance task checks, in its first cycle,
+whether the candidate command of the cycle before went to its own bank, so
+that its ``PRE`` cannot follow an ``RD`` within ``tRTP``. Under the mutant an
+``RD`` to bank 0 counts as one to bank 4 and holds back the lend-start
+``PRE`` of bank 4 for as long as ``RD`` commands to bank 0 leave in every
+cycle. With the reset spacings a bank group takes a column command only
+every ``tCCDL`` cycles, so the part writes ``tCCDS`` and ``tCCDL`` of 1 while
+nothing is lent, waits the 256 cycles of the software sequence, and lends
+bank 4 while 160 row hits to bank 0 leave. Each part fails its run when its
+case was not reached. The request must be back within four cycles of the
+``REFPB``, and the ``PRE`` must leave in the cycle after an ``RD`` with more
+``RD`` commands still queued. On a copy of the RTL with either mutation made
+by hand, ``lend_reclaim`` fails and every other run passes.
+
+The other two survivors are control mutants of the maintenance engine, both
+equivalent, and both were proved so with the equivalence check. The module
+was copied with the mutation made in every instance, synthesized alone and
+proved equal to the original RTL in the check's reset mode. That mode starts
+every register free, holds ``reset_n`` low for one cycle and then leaves
+every input free, so later resets are covered too. The same set-up reports a
+difference for the bank 7 mutant above, for ``task_running`` without its
+reset and for the top's dropped bit below when it is moved to slot 1, so it
+does not pass by construction. The table of equivalent survivors below lists
+the survivors of both levels.
+
+Every partition run ends with a sweep that reads the timing registers,
+``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
+pseudo-channel, compares them with the model, then clears ``STATUS`` and
+``DROPPED`` and reads them again. The runs ``ownership`` and ``timing``
+were added for the mutants.
+
+A second draw (seed 2) caught 28 of 30 and 20 of 20. Its two survivors, the
+queue macro's write clock inverted and ``none_open`` stuck at 1, are
+equivalent in zero-delay simulation and unreachable without a broken
+contract, respectively.
+
+Top level
+~~~~~~~~~
 
 At the top the benches catch 28 of the 30 general mutants and 19 of the 20
 control mutants. The run ``timing``, the ``HRDATA`` check after each ``hclk``
@@ -825,29 +899,69 @@ longer than ``tRAS``, the ``LEND`` write, the 12-cycle wait, ``tRP`` and
 goal stream of ``single_pc``, the new parts add about 5,600 cycles, 5.5% of
 the cycles of all runs.
 
-Both remaining general survivors are equivalent. The enable of a lane input
-clock gate stuck at 1 is one, because the captured entry is read only in the
-cycle after a valid lane. The other drops bit 18 of the word that the output
-buffer of link 2 takes from its input register as the second new word, on the
-path into slot 0. Slot 0 never takes that word: it is the first free slot
-exactly when it is not kept, so it takes the kept word or the first new word,
-and synthesis turns that path's select into the kept flag, which the outer
-select then overrides.
+The three survivors of the top's draw are equivalent. One was proved as in
+the partition, and the other two rest on the reasons in the table.
 
-One control mutant survives. It inverts the compare that loads the
-``REFPB`` wait of the latest bank when a host ``REFAB`` leaves, on
-pseudo-channel 2. The running wait can exceed the new value there only when
-``SPACING`` has just lowered ``tRREFD``, and the wait of the other banks,
-which every ``REFPB`` also obeys, is loaded with at least the new value. A
-difference therefore needs a ``REFAB`` on a shared pseudo-channel within a few
-cycles of a ``SPACING`` write, which breaks rule 2 of the host contract and the
-software sequence.
+Equivalent survivors
+~~~~~~~~~~~~~~~~~~~~
 
-Every partition run ends with a sweep that reads the timing registers,
-``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
-pseudo-channel, compares them with the model, then clears ``STATUS`` and
-``DROPPED`` and reads them again. The runs ``ownership`` and ``timing``
-were added for the mutants.
+Pseudo-channels are numbered within their partition in the partition's draw
+and across the top in the top's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Survivor
+     - Shown by
+     - Reason
+   * - Partition: ``task_kind == TASK_LEND_START`` stuck at 1 in the next
+       state of bank 9, pseudo-channel 4
+     - proof on ``nmci_maintenance``, 9 s
+     - The term is read only while the bank is ``LENDING``, and a
+       ``LENDING`` bank carries no task but its own lend-start. A refresh
+       task starts only on a ``LENT`` bank, and a reclaim ends at its own
+       ``REFPB`` before the bank may leave ``RECLAIMING``.
+   * - Partition: ``task_precharged`` without its reset, pseudo-channel 4
+     - proof on ``nmci_pc_scheduler``, 9 s
+     - The flag is read only while a task runs. A task is picked only in a
+       cycle out of reset, and the pick clears the flag, so a value kept
+       through a reset is never read.
+   * - Top: bit 18 of the input register of link 2 dropped on the path into
+       output slot 0
+     - proof on ``nmci_link_ingress``, under 1 s
+     - Slot 0 is the first free slot exactly when it is not kept, so it
+       takes the kept word or the first new word, never the input register
+       as the second. Synthesis turns that path's select into the kept
+       flag, which the outer select then overrides.
+   * - Top: enable of the clock gate of lane 2's input register stuck at 1,
+       partition 1
+     - argument
+     - The register then loads in every cycle. Its entry and pseudo-channel
+       are read only through the pseudo-channel match, which needs the
+       lane's valid bit of the cycle before, and in that cycle the register
+       loads in both designs.
+   * - Top: the compare that keeps the longer ``REFPB`` wait of the latest
+       bank when a host ``REFAB`` leaves, inverted, pseudo-channel 2
+     - argument, legal runs only
+     - Every load of the wait is at most the ``tRREFD`` then in force, so
+       the longer and the shorter value differ only when ``SPACING`` has
+       lowered ``tRREFD`` within the nine cycles before the ``REFAB``. The
+       shorter wait can only let a maintenance ``REFPB`` leave early, within
+       nine cycles after the ``REFAB``, and that needs an owned bank. Rule 2,
+       checked 11 cycles before the ``REFAB`` leaves, forbids it while a bank
+       of the pseudo-channel is owned, so the ``LEND`` write would come
+       within about twenty cycles of the ``SPACING`` write. The
+       software sequence forbids that in either order, because it writes
+       timing registers only while no bank is owned and waits 256 cycles
+       after a timing write before the next ``LEND`` write.
+
+You repeat a proof outside sign-off by synthesizing the mutated copy of the
+module alone and checking it against the reference of the original module
+in the reset mode, with ``reset_n`` low for one cycle (chapter Team tools).
+
+Coverage
+~~~~~~~~
 
 Line and branch coverage reaches the bar of 90% at both levels. The
 partition leaves one line and one branch uncovered, the saturation of
