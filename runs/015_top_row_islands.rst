@@ -1,5 +1,5 @@
 015: the top logic on row islands
-================================
+=================================
 
 This run keeps rows only where the data flow puts top logic, so that the top
 logic can reach its starting utilization of 64%. The outline, the partitions,
