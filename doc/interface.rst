@@ -54,7 +54,8 @@ Top-level ports
      - out
      - 4
      - west
-     - Registered, depends on ingress space only.
+     - Registered. High while the link's ingress has space and the top is
+       out of reset (see Flow control and ordering).
    * - ``hclk``
      - in
      - 1
@@ -65,29 +66,73 @@ Top-level ports
      - 1
      - east
      - Reset of the ``hclk`` domain, active low, asynchronous.
-   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
-       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
-       ``ahb_hready``
+   * - ``ahb_hsel``
      - in
-     -
+     - 1
      - east
-     - AHB-Lite slave inputs.
-   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - AHB-Lite ``HSEL``.
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - east
+     - ``HADDR``, byte address (see Register map).
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - east
+     - ``HTRANS``. Only bit 1 is used, so ``NONSEQ`` and ``SEQ`` start a
+       transfer and ``IDLE`` and ``BUSY`` do not.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - east
+     - ``HWRITE``.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - east
+     - ``HSIZE``. Only 2 (word) is accepted.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - east
+     - ``HWDATA``, sampled one ``hclk`` edge after the address phase.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - east
+     - ``HREADY`` of the bus.
+   * - ``ahb_hrdata``
      - out
-     -
+     - 32
      - east
-     - AHB-Lite slave outputs.
+     - ``HRDATA``, valid with the response of a read.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - east
+     - ``HREADYOUT``, low in every wait state.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - east
+     - ``HRESP``, 1 for ERROR.
    * - ``scan_en``
      - in
      - 1
      - east
      - Scan shift enable. Low in functional mode.
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - in, out
+   * - ``scan_in``
+     - in
      - 16
      - east
-     - Scan chains. ``scan_out`` is driven low until the chains are stitched
-       in the layout.
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - Scan chain outputs, driven low until the chains are stitched in the
+       layout.
 
 Command slots
 -------------
@@ -201,13 +246,48 @@ must keep these rules:
    before the reset until then. It then sends ``PRE`` and ``REFPB`` to that
    bank before any other command.
 
-Rules 1 and 2 are checked for each host command in the cycle after it is
-sampled (when it is in the first delay stage), against the ownership in force in
-that cycle. Rule 3 is checked as each host
-``ACT`` leaves on ``tsv_cmd``. A broken rule sets ``CONTRACT_ERROR`` of the
-pseudo-channel. The command still passes unchanged. Rule 4 is not checked
-directly: a lent bank that goes a whole refresh interval without its refresh
-sets ``REFRESH_OVERDUE`` instead.
+The rules are timed as follows. A command sampled on ``host_cmd`` in cycle n
+leaves on ``tsv_cmd`` in cycle n+12. ``LEND`` takes effect in cycle R+3 for a
+write performed in cycle R (see Register access timing), so a bank is owned
+from cycle R+3 of the write that sets its bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Rule
+     - Cycles
+     - Check
+   * - 1, 2
+     - A command sampled in cycle n is judged by the ownership in force in
+       cycle n+1. After a write that sets a ``LEND`` bit in cycle R, no
+       command sampled in cycle R+2 or later may address the bank until its
+       ``LEND_IDLE`` reads 1 again. Because R is not known to the host, stop
+       the host before the write.
+     - In cycle n+1, when the command is in delay stage 1.
+   * - 3
+     - Counted on ``tsv_cmd``, by the output cycles of the ``ACT`` first
+       halves, over any ``tFAW`` consecutive cycles.
+     - In cycle n+11, when the first half sampled in cycle n is in delay
+       stage 11, against the host ``ACT`` commands that left before it.
+   * - 4
+     - Counted on ``host_cmd``: ``tRP + tRREFD + 2`` consecutive cycles with
+       an empty row slot, at least once in every ``REFI`` cycles. The same
+       gap reaches ``tsv_cmd`` 12 cycles later.
+     - Not checked. A lent bank that goes ``16*REFI`` cycles without its
+       refresh sets ``REFRESH_OVERDUE``.
+   * - 5
+     - Counted on ``tsv_cmd`` in output cycles, with the spacing rules of the
+       specification (section Spacing rules).
+     - Not checked.
+   * - 6
+     - Counted on ``host_cmd`` from the cycle in which ``rst_n`` falls, with
+       the timing values programmed before the reset.
+     - Not checked.
+
+A broken rule 1, 2 or 3 sets ``CONTRACT_ERROR`` of the pseudo-channel at the
+end of the checking cycle, and the pseudo-channel stops accepting micro-ops
+from the next cycle. The command still passes unchanged.
 
 Software sequence
 -----------------
@@ -234,9 +314,9 @@ it that a link accepted before the clear has been dropped. Then tell the host.
 Flow control and ordering
 -------------------------
 
-``link_ready[k]`` is high in cycle n when fewer than 64 words of link k were
-held in the ingress at the end of cycle n-1. A word is held from its transfer
-until the crossbar takes or drops it.
+``link_ready[k]`` is high in cycle n when the top is out of reset in cycles
+n-1 and n and fewer than 64 words of link k were held in the ingress at the end
+of cycle n-1. A word is held from its transfer until the crossbar takes or drops it.
 
 A pseudo-channel whose queue is full holds back every link whose oldest word is
 for it. This is the intended flow control: links are served in order, and the
@@ -244,38 +324,78 @@ crossbar does not look past a blocked word. Micro-ops for a pseudo-channel that
 is disabled or in contract error are dropped and counted at the crossbar, so
 they never hold back a link.
 
-The outcome wherever requests meet on one resource:
+The outcome wherever requests meet on one address or resource is given below.
+Cycle E is the cycle in which the register write in question takes effect.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - Meeting
      - Outcome
    * - Micro-ops on one link
      - Taken by the crossbar in link order.
    * - Words from several links for one pseudo-channel in one cycle
-     - Taken in rotating link order while credits last; the order between
+     - Taken in rotating link order while credits last. The order between
        links is free. Those taken in one cycle enter the partition in lane
        (link) order.
-   * - Micro-ops for one bank
-     - Issued in the order they entered the partition. Micro-ops for
+   * - Two micro-ops for one bank
+     - Issued in the order they entered the partition. The younger one is not
+       eligible while the older one is a candidate, so its first command is
+       decided after the older one's ``RD`` or ``WR``. From one link this is
+       the link order, from two links the order is free. Micro-ops for
        different banks of one pseudo-channel are issued in any order.
+   * - Host command and micro-op for one bank
+     - The bank belongs to one side at a time. A host command to an owned
+       bank still passes and breaks rule 1 of the host contract, so the
+       pseudo-channel stops accepting. If the command opened the bank, the
+       maintenance engine precharges it again before its ``REFPB``. A
+       micro-op for a bank that is not lent is dropped and counted, in
+       ``XBAR_DROPPED`` at the crossbar or ``DROPPED`` inside the partition.
+       The lend-start of a bank starts at least 12 cycles after its ``LEND``
+       bit takes effect, when every host command sampled before has left.
    * - Host command and micro-op command on one slot
      - The host command always passes. A micro-op command only fills an
        empty slot.
    * - Both pseudo-channels of a channel want the same slot
-     - A maintenance command (lend-start, reclaim, refresh) goes first;
-       otherwise the channel's priority bit decides, and it flips each time
-       it decides.
+     - A maintenance command (lend-start, reclaim, refresh) goes first.
+       Otherwise the channel's priority bit decides, and it flips each time
+       it decides. It points to pseudo-channel 0 after a ``ck`` reset. The
+       second half of a micro-op ``ACT`` holds the row slot of its cycle for
+       both pseudo-channels.
    * - Maintenance and micro-op on one pseudo-channel
      - Maintenance goes first, and no micro-op ``ACT`` is issued on the
        pseudo-channel while maintenance is pending.
+   * - A due refresh and a lend-start or reclaim on one pseudo-channel
+     - The refresh is picked first.
    * - Activate tokens
      - Round-robin over the 32 pseudo-channels, one grant per cycle.
+   * - Activate grant in a phase-0 cycle
+     - It takes a token from the bucket just loaded with ``TOKENS``.
+   * - Register write and micro-ops in flight
+     - The decisions of cycle E use the new value. Commands decided before E
+       still leave, the second half of an ``ACT`` decided in E-1 in cycle
+       E+1. When ``ENABLE`` is cleared, the pseudo-channel stops accepting in
+       E. Its candidates and every entry that lands from E on are dropped
+       and counted in ``DROPPED``, and the crossbar drops its heads from E+1
+       (``XBAR_DROPPED``). When ``ENABLE`` is set, the crossbar takes heads
+       from E+1 and drops those before.
    * - Register write and a hardware event on one counter or status bit
      - A new error sets its status bit even in the cycle it is cleared. A
        counter write clears the counter, and events in that cycle are lost.
+   * - ``LEND`` cleared while micro-ops for the bank are in flight
+     - The last micro-op command for the bank is decided in E-1. Its
+       candidates are dropped at the end of E, and every entry for it that
+       lands later is dropped, all counted in ``DROPPED``. The crossbar drops
+       heads for it once the top's copy of ``LEND`` shows it not lent
+       (``XBAR_DROPPED``). ``LEND_IDLE`` rises only after every micro-op for
+       the bank that a link accepted before the write has been dropped.
+   * - ``LEND`` set while micro-ops for the bank are in flight
+     - An entry that lands before E is dropped, and a head that the crossbar
+       sees before the top's copy of ``LEND`` shows the bank lent is dropped.
+       From E an entry for the bank is kept, and it waits in the window until
+       the lend-start's ``REFPB`` has been decided. Post micro-ops for the bank
+       after the write has been answered.
    * - ``LEND`` set again while its bank is still being reclaimed
      - The reclaim finishes, ``LEND_IDLE`` does not rise, and the lend-start
        sequence follows. Every micro-op for the bank that a link accepted
@@ -285,21 +405,43 @@ The outcome wherever requests meet on one resource:
    * - Two ``LEND`` writes to one pseudo-channel close together
      - Each write restarts the flush, so ``LEND_IDLE`` waits for every
        micro-op accepted before the last write.
-   * - A due refresh and a lend-start or reclaim on one pseudo-channel
-     - The refresh is picked first.
-   * - Activate grant in a phase-0 cycle
-     - It takes a token from the bucket just loaded with ``TOKENS``.
+   * - Timing-register write while banks are owned
+     - The software sequence forbids it, but the write is accepted. It takes
+       full effect within two cycles, and the commands decided in those two
+       cycles may use either value. A rule from a command that left earlier
+       keeps the value in force in the cycle before that command left, so a
+       longer new value is not applied to it.
+   * - Two AHB transfers
+     - Performed one at a time in bus order. The slave answers a transfer
+       only after the ``ck`` side has performed it, so the next transfer is
+       performed after the previous one is answered, and a read returns the
+       value of every earlier write.
+   * - AHB transfer and ``ck`` reset
+     - A transfer performed in cycles Y+2 to X+1 (see Reset behaviour) gets
+       ERROR and changes nothing. One performed in cycle X+2 or later is
+       served. A top register write performed before Y+2 takes effect and is
+       then reset with the rest of the configuration. A partition register
+       write performed in Y+1 would take effect in Y+4, when the partitions
+       are in reset, so it is lost.
 
 Register map
 ------------
 
-AHB-Lite, 32-bit words, little endian. Only single word transfers (``HSIZE`` =
-2, word-aligned address) are accepted. Any other size, an address that maps no
-register, a write to a read-only register, a write value that the register
-rejects, and every transfer while the ``ck`` domain is in reset get the two-cycle
-ERROR response; the register is then unchanged. ``HBURST``, ``HPROT`` and
-``HMASTLOCK`` are not connected. Burst types other than single are therefore
-treated as a series of single transfers.
+The registers are reached over AHB-Lite in 32-bit words, little endian. Only
+single word transfers (``HSIZE`` = 2, word-aligned address) are accepted.
+``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not connected, so a burst is
+treated as a series of single transfers. These transfers get the two-cycle
+ERROR response and leave every register unchanged:
+
+* any other size, or an address that is not word-aligned,
+* an address that maps no register,
+* a write to a read-only register,
+* a write whose value the register rejects (see Write checks),
+* every transfer performed while the ``ck`` domain is in reset.
+
+In the tables, RO is read-only, RW is read-write, RW1C clears each bit written
+with 1, and WC clears the whole register on a write of any value. Bits outside
+the fields of a register are ignored on writes and read as 0.
 
 Address regions
 
@@ -309,13 +451,17 @@ Address regions
    * - Address
      - Region
    * - 0x000 to 0x1FF
-     - Top registers
+     - Top registers. Offsets not listed below map nothing.
    * - 0x200 to 0x3FF
-     - Timing registers. A write goes to all four partitions; a read returns
-       partition 0's copy.
-   * - 0x400 + 0x200·P
+     - Timing registers at 0x200 to 0x20C. A write goes to all four
+       partitions, and a read returns partition 0's copy. 0x210 to 0x3FF map
+       nothing.
+   * - 0x400 + 0x200·P to 0x5FF + 0x200·P
      - Partition P (0 to 3). Pseudo-channel l of the partition (0 to 7, global
-       number 8P + l) at offset 0x40·l.
+       number 8P + l) is at offset 0x40·l. Offsets 0x14 to 0x3F of each
+       pseudo-channel block map nothing.
+   * - 0xC00 to 0xFFF
+     - Nothing.
 
 Top registers
 
@@ -332,70 +478,66 @@ Top registers
      - ``ID``
      - RO
      - 0x4E4D4349
-     - Block identifier.
+     - Block identifier ("NMCI" in ASCII).
    * - 0x004
      - ``BUDGET``
      - RW
      - 0x0000_2010
-     - 5:0 ``TOKENS``, activate tokens per period (0 to 63). 15:8 ``PERIOD``
-       in cycles (1 to 255; 0 is rejected).
+     - 5:0 ``TOKENS``, activate tokens per period (0 to 63, reset 16). 15:8
+       ``PERIOD`` in cycles (1 to 255, reset 32).
    * - 0x010
      - ``LINK_ERRORS``
-     - RO, write clears
+     - RO, WC
      - 0
      - Malformed words dropped, one 8-bit saturating count per link, link k in
        bits 8k+7:8k.
    * - 0x080 + 4·p
      - ``XBAR_DROPPED[p]``
-     - RO, write clears
+     - RO, WC
      - 0
-     - 15:0 micro-ops for pseudo-channel p dropped at the crossbar because it
-       did not accept or their bank was not lent, saturating.
+     - p from 0 to 31. 15:0 micro-ops for pseudo-channel p dropped at the
+       crossbar because it did not accept or their bank was not lent,
+       saturating at 0xFFFF.
 
 Timing registers (in ``ck`` cycles)
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 62
+   :widths: 10 14 8 14 54
 
    * - Offset
      - Name
+     - Access
      - Reset
      - Fields (reset value)
    * - 0x200
      - ``ROW_TIMING``
+     - RW
      - 0x0624_1010
      - 5:0 ``tRCD`` (16), 13:8 ``tRP`` (16), 21:16 ``tRAS`` (36), 29:24
        ``tRTP`` (6)
    * - 0x204
      - ``ROW_TIMING2``
+     - RW
      - 0x00DC_1634
      - 6:0 ``tRC`` (52), 13:8 ``tWR``, write command to ``PRE`` (22), 23:16
        ``tRFC``, per-bank refresh to ``ACT`` (220)
    * - 0x208
      - ``SPACING``
+     - RW
      - 0x8C86_4242
      - 3:0 ``tRRDS`` (2), 7:4 ``tRRDL`` (4), 11:8 ``tCCDS`` (2), 15:12
        ``tCCDL`` (4), 19:16 ``tRTW`` (6), 23:20 ``tWTRS`` (8), 27:24
        ``tWTRL`` (12), 31:28 ``tRREFD`` (8)
    * - 0x20C
      - ``FAW_REFRESH``
+     - RW
      - 0x0100_0112
      - 5:0 ``tFAW`` (18), 9:8 ``UOP_FAW_SHARE`` (1), 31:16 ``REFI`` (256),
        the refresh interval divided by 16
 
-Bits outside the fields of a register are ignored on writes and read as 0.
-Change the timing registers only while no bank is owned. A write made while
-banks are owned takes full effect within two cycles, and the commands decided in
-those two cycles may use either value.
-Every timing field is at least 1, except ``UOP_FAW_SHARE``, which may be 0. A write to
-``SPACING`` is rejected when ``tRRDS``, ``tRRDL``, ``tCCDS``, ``tRTW``, ``tWTRS``
-or ``tRREFD`` is 0 or above 9, or ``tCCDL`` or ``tWTRL`` is 0. The limit of 9 is
-the legality horizon (see the specification, section Legality). ``tCCDL`` and
-``tWTRL`` may reach 15: while ``tCCDL`` is above 9, a micro-op ``RD`` or ``WR``
-is issued only where all four banks of its bank group are lent, and while
-``tWTRL`` is above 9 the same holds for a micro-op ``WR``. A write to the other
-timing registers is rejected when a field is 0 (``UOP_FAW_SHARE`` aside).
+Change the timing registers only while no bank is owned (see Flow control and
+ordering for what a write does otherwise).
 
 Pseudo-channel registers (offset within the pseudo-channel's 0x40 block)
 
@@ -412,13 +554,14 @@ Pseudo-channel registers (offset within the pseudo-channel's 0x40 block)
      - ``LEND``
      - RW
      - 0
-     - 15:0, one bit per bank. 1 lends the bank to the interleaver.
+     - 15:0, one bit per bank, bit 4g+b for bank b of bank group g. 1 lends
+       the bank to the interleaver.
    * - 0x04
      - ``LEND_IDLE``
      - RO
      - 0xFFFF
-     - 15:0, one bit per bank. 1 when the bank is the host's and fully
-       reclaimed.
+     - 15:0, one bit per bank as in ``LEND``. 1 when the bank is the host's
+       and fully reclaimed.
    * - 0x08
      - ``CONTROL``
      - RW
@@ -428,16 +571,45 @@ Pseudo-channel registers (offset within the pseudo-channel's 0x40 block)
      - ``STATUS``
      - RW1C
      - 0
-     - 0 ``CONTRACT_ERROR``, 1 ``REFRESH_OVERDUE``, both sticky. Writing 1
-       clears a bit.
+     - 0 ``CONTRACT_ERROR``, 1 ``REFRESH_OVERDUE``, both sticky.
    * - 0x10
      - ``DROPPED``
-     - RO, write clears
+     - RO, WC
      - 0
-     - 15:0 micro-ops dropped inside the partition, saturating.
+     - 15:0 micro-ops dropped inside the partition, saturating at 0xFFFF.
 
 A pseudo-channel *accepts* micro-ops while ``ENABLE`` is 1 and
 ``CONTRACT_ERROR`` is 0. ``REFRESH_OVERDUE`` is a report only.
+
+Write checks
+
+A write is rejected with ERROR, and the register is left unchanged, when its
+value breaks a check below. Registers not listed take any value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Rejected when
+   * - ``ID``, ``LEND_IDLE``
+     - Always (read-only).
+   * - ``BUDGET``
+     - ``PERIOD`` is 0. ``TOKENS`` of 0 is accepted and stops every grant.
+   * - ``ROW_TIMING``
+     - ``tRCD``, ``tRP``, ``tRAS`` or ``tRTP`` is 0.
+   * - ``ROW_TIMING2``
+     - ``tRC``, ``tWR`` or ``tRFC`` is 0.
+   * - ``SPACING``
+     - ``tRRDS``, ``tRRDL``, ``tCCDS``, ``tRTW``, ``tWTRS`` or ``tRREFD`` is 0
+       or above 9, or ``tCCDL`` or ``tWTRL`` is 0.
+   * - ``FAW_REFRESH``
+     - ``tFAW`` or ``REFI`` is 0. ``UOP_FAW_SHARE`` may be 0.
+
+The limit of 9 is the legality horizon (see the specification, section
+Legality). ``tCCDL`` and ``tWTRL`` may reach 15. While ``tCCDL`` is above 9, a
+micro-op ``RD`` or ``WR`` is issued only where all four banks of its bank group
+are lent, and while ``tWTRL`` is above 9 the same holds for a micro-op ``WR``.
 
 Register access timing
 ----------------------
@@ -462,7 +634,10 @@ Reset behaviour
 ---------------
 
 ``rst_n`` and ``hresetn`` are each synchronized by two flops and then used
-synchronously. Either may be asserted alone.
+synchronously. Either may be asserted alone, and neither resets the other
+domain. For ``rst_n``, edge Y is the first ``ck`` edge at which the
+synchronizer's first flop samples it low, and edge X the first at which it
+samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -471,31 +646,33 @@ synchronously. Either may be asserted alone.
    * - Event
      - Behaviour
    * - Start of ``ck`` reset
-     - Let edge Y be the first ``ck`` edge at which ``rst_n`` is sampled low by
-       the synchronizer's first flop. The top is in reset from cycle Y+2 and
-       the partitions from cycle Y+4. ``link_ready`` is low from cycle Y+2,
-       and every AHB transfer performed from cycle Y+2 gets ERROR. A partition
-       register write performed before Y+2 whose effect falls in cycle Y+4 or
-       later is lost with the rest of the configuration.
-       The activate budget grants nothing from cycle Y+2. A micro-op ``ACT``
-       can still be decided in cycles Y+2 and Y+3 with a token granted
-       before, and other micro-op commands until the partitions enter
-       reset.
+     - The top is in reset from cycle Y+2 and the partitions from cycle Y+4.
+       ``link_ready`` is low from cycle Y+2, and every AHB transfer performed
+       from cycle Y+2 gets ERROR. A partition register write performed before
+       Y+2 whose effect falls in cycle Y+4 or later is lost with the rest of
+       the configuration. The activate budget grants nothing from cycle Y+2.
+       A micro-op ``ACT`` can still be decided in cycles Y+2 and Y+3 with a
+       token granted before, and other micro-op commands until the partitions
+       enter reset. ``tsv_cmd`` therefore carries micro-op commands up to
+       cycle Y+4, and in cycle Y+5 only the second half of an ``ACT`` decided
+       in Y+3.
    * - ``ck`` domain in reset
      - Host commands keep passing from ``host_cmd`` to ``tsv_cmd`` with the
-       12-cycle delay; the delay line has no reset. No micro-op command is
-       issued. ``link_ready`` is low. Every AHB transfer gets ERROR. All
-       configuration returns to its reset value, so every bank is the host's.
-       Micro-ops held anywhere in the block are lost.
-   * - ``hclk`` domain in reset
-     - Only the slave and its half of the handshake are reset. The
-       configuration and the micro-op traffic carry on. A transfer that was in
-       progress is abandoned, and its write may or may not have taken effect.
+       12-cycle delay, because the delay line has no reset. No micro-op
+       command is issued, ``link_ready`` is low, and every AHB transfer gets
+       ERROR. The AHB slave keeps running.
+   * - Lost in a ``ck`` reset
+     - Every register returns to its reset value, so every bank is the
+       host's and the counters and ``STATUS`` are cleared. Micro-ops held
+       anywhere in the block are lost, from the ingress FIFOs to the windows,
+       and so are the activate tokens, the budget period and what the bank
+       state knew of earlier commands.
    * - End of ``ck`` reset
-     - Let edge X be the first ``ck`` edge at which ``rst_n`` is sampled high by
-       the synchronizer's first flop. The top leaves reset in cycle X+2 and the
-       partitions in cycle X+4. ``link_ready`` can first be high in cycle X+3.
-       A transfer in that cycle is taken.
+     - The top leaves reset in cycle X+2 and the partitions in cycle X+4.
+       ``link_ready`` can first be high in cycle X+3, and a transfer in that
+       cycle is taken. An AHB transfer performed in cycle X+1 or earlier gets
+       ERROR, and the first one served is one performed in cycle X+2. The
+       first ``LEND`` write must wait as the Software sequence says.
    * - After ``ck`` reset
      - With F = X+4 the partitions' first cycle out of reset, the interleaver
        decides no ``PRE`` before cycle F+63 and no ``ACT`` or ``REFPB``
@@ -503,6 +680,17 @@ synchronously. Either may be asserted alone.
        or earlier has expired, for any value the timing registers held
        before the reset. Every bank is the host's, and host contract rule 6
        applies to banks that were owned.
+   * - Start of ``hclk`` reset
+     - The slave is in reset from ``hclk`` cycle Z+1. A transfer in progress
+       is abandoned, and its write may or may not have taken effect.
+   * - ``hclk`` domain in reset
+     - Only the slave and its half of the handshake are reset. The
+       configuration and the micro-op traffic carry on, and no access is
+       performed that no transfer asked for. ``ahb_hrdata`` reads 0 from the
+       reset until the response of the next read.
+   * - End of ``hclk`` reset
+     - The slave runs from ``hclk`` cycle W+1. The first transfer served is
+       one whose address phase is sampled at edge W+2.
 
 Partition ports
 ---------------
@@ -526,40 +714,48 @@ top, so each crossing takes one cycle.
    * - ``reset_n``
      - in
      - 1
-     - Synchronous reset from the top, registered once more inside.
-   * - ``host_cmd``, ``tsv_cmd``
-     - in, out
+     - Synchronous reset from the top, active low, registered once more
+       inside. The partition is in reset from the cycle after ``reset_n`` is
+       first low and runs from the cycle after it is first high.
+   * - ``host_cmd``
+     - in
      - 144
-     - The four channels of the partition, same layout as at the top.
+     - Host commands of the partition's four channels in the layout of the
+       top, bits 36j+35:36j for channel 4P+j of partition P.
+   * - ``tsv_cmd``
+     - out
+     - 144
+     - Commands to the TSV field, same layout.
    * - ``lane_valid``
      - in
      - 4
-     - Lane k carries a micro-op for this partition.
+     - Bit k: lane k carries a micro-op for this partition.
    * - ``lane_pc``
      - in
      - 12
-     - Local pseudo-channel of lane k in bits 3k+2:3k.
+     - Local pseudo-channel of lane k (global number modulo 8) in bits
+       3k+2:3k.
    * - ``lane_entry``
      - in
      - 108
-     - Queue entry of lane k in bits 27k+26:27k: column 26:21, row 20:5, bank
-       4:1, write 0.
+     - Queue entry of lane k in bits 27k+26:27k (see Lane entry below).
    * - ``credit_return``
      - out
      - 16
-     - Staging slots freed per local pseudo-channel, 2 bits each (0 to 2).
+     - Staging slots freed, local pseudo-channel l in bits 2l+1:2l (0 to
+       2).
    * - ``pc_accepting``
      - out
      - 8
-     - The local pseudo-channel accepts micro-ops.
+     - Bit l: local pseudo-channel l accepts micro-ops.
    * - ``act_request``
      - out
      - 8
-     - An activate token is requested.
+     - Bit l: local pseudo-channel l requests an activate token.
    * - ``act_grant``
      - in
      - 8
-     - A token is granted in this cycle.
+     - Bit l: a token is granted to local pseudo-channel l in this cycle.
    * - ``budget_expire``
      - in
      - 1
@@ -567,34 +763,74 @@ top, so each crossing takes one cycle.
    * - ``ingress_flushed``
      - in
      - 8
-     - One-cycle pulse: every micro-op for the local pseudo-channel that a
-       link accepted before the latest ``LEND`` write to it has entered the
-       partition.
-   * - ``reg_request``, ``reg_write``, ``reg_timing``
+     - Bit l, a one-cycle pulse: every micro-op for local pseudo-channel l
+       that a link accepted before the latest ``LEND`` write to it has
+       entered the partition.
+   * - ``reg_request``
      - in
-     - 1 each
-     - Register request, its direction, and whether it addresses the timing
-       registers (reads of them go to partition 0 only).
+     - 1
+     - Register request, high for one cycle.
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write.
+   * - ``reg_timing``
+     - in
+     - 1
+     - The request addresses the timing registers. Reads of them go to
+       partition 0 only.
    * - ``reg_address``
      - in
      - 7
-     - Word offset within the partition's 0x200 block.
+     - Word offset within the partition's 0x200 block (pseudo-channel in
+       6:4, register in 3:0). For a timing register, the register in 1:0.
    * - ``reg_wdata``
      - in
      - 32
      - Write data.
-   * - ``reg_response``, ``reg_error``
+   * - ``reg_response``
      - out
-     - 1 each
-     - Response, two cycles after the request, and whether it failed.
+     - 1
+     - Response, two cycles after the request.
+   * - ``reg_error``
+     - out
+     - 1
+     - The access failed, valid with ``reg_response``.
    * - ``reg_rdata``
      - out
      - 32
      - Read data with the response.
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 8, 8
-     - Scan.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, driven low until the chains are stitched.
+
+The partition has one parameter, ``CANDIDATES`` (3, range 3 to 9), the number
+of candidates in each pseudo-channel's window.
+
+Lane entry (27 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 26:21
+     - Column
+   * - 20:5
+     - Row
+   * - 4:1
+     - Bank (bank group in 4:3)
+   * - 0
+     - 1 for a write, 0 for a read
 
 Timing at the partition boundary:
 
