@@ -21,6 +21,9 @@ KIT_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 # view that took the slow corner's delays gives a ratio near 1.
 REFERENCE_FLOP = "DFFHQNx1_ASAP7_75t_R"
 RATIO_TOLERANCE = 0.25
+# The obstructions may leave up to 0.1% of the outline outside the keep-out open,
+# which allows for rounding at the cut.
+COVER_TOLERANCE = 0.001
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(-?\d+):(-?\d+)\]\s+)?([^;]+);")
 
@@ -220,16 +223,113 @@ def kit_ratios(kit):
     return {corner: delays[corner] / delays["slow"] for corner in CORNERS if corner != "slow"}, None
 
 
-def allowed_empty(level):
-    # Cells that the flow lets stand empty in the GDS
+def level_setting(level, name):
     path = os.path.join("flow", level, "config.mk")
     if os.path.exists(path):
         with open(path) as handle:
             for line in handle:
-                match = re.match(r"^\s*export\s+GDS_ALLOW_EMPTY\s*[:?]?=\s*(\S+)", line)
-                if match:
-                    return re.compile(match.group(1))
+                match = re.match(rf"^\s*export\s+{name}\s*[:?]?=\s*(.*?)\s*$", line)
+                if match and match.group(1):
+                    return match.group(1)
     return None
+
+
+def allowed_empty(level):
+    # Cells that the flow lets stand empty in the GDS
+    pattern = level_setting(level, "GDS_ALLOW_EMPTY")
+    return re.compile(pattern.split()[0]) if pattern else None
+
+
+def routing_layers(kit):
+    paths = sorted(glob.glob(os.path.join(kit, "lef", "*tech*.lef")))
+    if not paths:
+        return None
+    layers = []
+    layer = None
+    with open(paths[0]) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif words[:3] == ["TYPE", "ROUTING", ";"] and layer and layer not in layers:
+                layers.append(layer)
+    return layers
+
+
+def lef_obstructions(path, macro):
+    # Outline and obstruction boxes of each layer, in database units
+    units = 1000
+    size = None
+    boxes = {}
+    inside = obstruction = False
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                units = int(words[2])
+            elif words[0] == "MACRO":
+                inside = words[1] == macro
+            elif not inside:
+                continue
+            elif words[0] == "SIZE":
+                size = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "OBS":
+                obstruction = True
+            elif obstruction and words[0] == "END":
+                obstruction = False
+            elif obstruction and words[0] == "LAYER":
+                layer = words[1]
+                boxes.setdefault(layer, [])
+            elif obstruction and words[0] == "RECT":
+                numbers = [round(float(word) * units) for word in words[1:5]]
+                boxes[layer].append(kdb.Box(*numbers))
+            elif obstruction and words[0] == "POLYGON":
+                numbers = [round(float(word) * units) for word in words[1:] if word != ";"]
+                points = [kdb.Point(numbers[index], numbers[index + 1]) for index in range(0, len(numbers) - 1, 2)]
+                boxes[layer].append(kdb.Polygon(points))
+    return units, size, boxes
+
+
+def check_keepout(path, level, layers, failures):
+    # The keep-out stays open on every layer, and the rest of the outline blocked
+    setting = level_setting(level, "KEEPOUT_AREA")
+    if not setting:
+        print(f"check_views: {level} has no keep-out")
+        return
+    units, size, boxes = lef_obstructions(path, level)
+    if size is None:
+        failures.append(f"{level}: the LEF has no SIZE for {level}")
+        return
+    left, bottom, right, top = (round(float(value) * units) for value in setting.split())
+    keepout = kdb.Region(kdb.Box(left, bottom, right, top))
+    outline = kdb.Region(kdb.Box(0, 0, *size))
+    rest = outline - keepout
+    allowed = COVER_TOLERANCE * rest.area()
+    print(f"check_views: {level} keep-out {setting} um, {keepout.area() / units ** 2:.1f} um2 "
+          f"of {outline.area() / units ** 2:.1f} um2")
+
+    # Every routing layer of the kit carries obstructions
+    missing = [layer for layer in layers if layer not in boxes]
+    if missing:
+        failures.append(f"{level}: the LEF has no obstructions on {', '.join(missing)}")
+
+    for layer, shapes in boxes.items():
+        region = kdb.Region()
+        for shape in shapes:
+            region.insert(shape)
+        region.merge()
+        inside = (region & keepout).area()
+        open_rest = (rest - region).area()
+        print(f"check_views: {level} OBS {layer} {len(shapes)} shapes, {region.area() / units ** 2:.1f} um2, "
+              f"{inside / units ** 2:.1f} um2 in the keep-out, {open_rest / units ** 2:.1f} um2 open outside it")
+        if inside > 0:
+            failures.append(f"{level}: OBS on {layer} covers {inside / units ** 2:.1f} um2 of the keep-out")
+        if open_rest > allowed:
+            failures.append(f"{level}: OBS on {layer} leaves {open_rest / units ** 2:.1f} um2 of the outline "
+                            f"outside the keep-out open, over {allowed / units ** 2:.1f} um2")
 
 
 def check_gds(path, level, failures):
@@ -254,7 +354,7 @@ def check_gds(path, level, failures):
         failures.append(f"{level}: GDS cells without shapes, so the GDS was not merged: {', '.join(sorted(empty))}")
 
 
-def check_level(folder, level, ratios, failures):
+def check_level(folder, level, ratios, layers, failures):
     print(f"check_views: {level} in {folder}")
 
     # Every view exists and holds something
@@ -290,6 +390,7 @@ def check_level(folder, level, ratios, failures):
         signals, supplies = lef_pins(os.path.join(folder, f"{level}.lef"), level)
         if compare_pins("LEF", signals, ports, failures, level):
             print(f"check_views: {level} LEF pins equal the ports, supplies {', '.join(sorted(supplies))}")
+        check_keepout(os.path.join(folder, f"{level}.lef"), level, layers, failures)
 
     # Compare the supply netlist's ports with the ports and the LEF supplies
     if supplies and not skip(f"{level}_pg.v", "supply netlist ports"):
@@ -362,8 +463,15 @@ def main():
     print("check_views: kit " + ", ".join(f"{corner} to slow {ratio:.3f}" for corner, ratio in ratios.items())
           + f" on {REFERENCE_FLOP}")
 
+    # Routing layers of the kit
+    layers = routing_layers(args.kit)
+    if not layers:
+        print(f"check_views: FAIL no technology LEF with routing layers in {args.kit}/lef")
+        sys.exit(1)
+    print(f"check_views: kit routing layers {' '.join(layers)}")
+
     for level in args.levels:
-        check_level(os.path.join(args.views, level), level, ratios, failures)
+        check_level(os.path.join(args.views, level), level, ratios, layers, failures)
 
     for failure in failures:
         print(f"check_views: FAIL {failure}")

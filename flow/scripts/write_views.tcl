@@ -59,6 +59,64 @@ if {$corner eq "slow"} {
     puts "write_views: $lef from $stage"
 }
 
+# Cut the TSV-field keep-out out of the obstructions
+# The bloated abstract blocks every layer over the whole outline, though the
+# level holds no metal in its keep-out, where the die routes its TSV field. The
+# halo stays blocked, so the die's wires keep clear of the mesh's wide strap ends.
+if {$corner eq "slow" && [info exists ::env(KEEPOUT_AREA)] && $::env(KEEPOUT_AREA) ne ""} {
+    set source [open $lef r]
+    set lines [split [read $source] "\n"]
+    close $source
+    set units 1000
+    regexp {DATABASE MICRONS\s+(\d+)} [join $lines "\n"] -> units
+    lassign [lmap value $::env(KEEPOUT_AREA) {expr {round($value * $units)}}] hole_left hole_bottom hole_right hole_top
+
+    # Split every obstruction that meets the keep-out into the pieces around it
+    set edited {}
+    set obstruction 0
+    set cut 0
+    foreach line $lines {
+        set word [lindex [string trim $line] 0]
+        if {$word eq "OBS"} {
+            set obstruction 1
+        } elseif {$obstruction && $word eq "END"} {
+            set obstruction 0
+        } elseif {$obstruction && $word eq "POLYGON"} {
+            error "write_views: $lef has an obstruction polygon, which the keep-out cut cannot split"
+        }
+        if {!$obstruction || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+            lappend edited $line
+            continue
+        }
+        lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] x1 y1 x2 y2
+        set left [expr {max($x1, $hole_left)}]
+        set right [expr {min($x2, $hole_right)}]
+        set bottom [expr {max($y1, $hole_bottom)}]
+        set top [expr {min($y2, $hole_top)}]
+        if {$left >= $right || $bottom >= $top} {
+            lappend edited $line
+            continue
+        }
+        incr cut
+        set pieces {}
+        if {$bottom > $y1} { lappend pieces [list $x1 $y1 $x2 $bottom] }
+        if {$top < $y2} { lappend pieces [list $x1 $top $x2 $y2] }
+        if {$left > $x1} { lappend pieces [list $x1 $bottom $left $top] }
+        if {$right < $x2} { lappend pieces [list $right $bottom $x2 $top] }
+        foreach piece $pieces {
+            set numbers [lmap value $piece {
+                string trimright [string trimright [format %.3f [expr {double($value) / $units}]] 0] .
+            }]
+            lappend edited "${indent}RECT  [join $numbers] ;"
+        }
+    }
+
+    set target [open $lef w]
+    puts -nonewline $target [join $edited "\n"]
+    close $target
+    puts "write_views: $lef keeps $::env(KEEPOUT_AREA) open, $cut obstructions cut around it"
+}
+
 # Write the netlists once, with the slow corner, when asked
 if {$corner eq "slow" && [info exists ::env(VIEW_NETLISTS)] && $::env(VIEW_NETLISTS)} {
     # Leave out the cells without logic, as the flow's own netlist does
