@@ -60,14 +60,15 @@ Note three things before you use the views:
 * The memory macros are the kit's register-file model ``fakeregfile_64x64``,
   which has no layout, so their cells in the GDS are empty. There are 72 of
   them: eight in the top's link column and sixteen in each partition.
-* The LEF blocks every layer from M1 to M9 over the whole outline, the
-  keep-out included (see TSV-field keep-out).
+* The LEF blocks every layer over the whole outline but the keep-out, which
+  it leaves open on every layer (see TSV-field keep-out).
 
 ``make check-views`` checks that every file is there and not empty, that the
 pins of the LEF and of each Liberty view are the ports of the final netlist,
 that no GDS cell is empty but the memory models, and that the fast and typical
 views scale clock-to-output against the slow one within 25% of the ratio of
-the kit's flop.
+the kit's flop. For the top it also checks that no obstruction of any layer
+overlaps the keep-out and that the obstructions cover the rest of the outline.
 
 The top's own flow does not read ``build/views/nmci_partition``. It is
 synthesized and laid out on the partition's LEF, Liberty and GDS in
@@ -356,10 +357,10 @@ keep-out or its halo. The area below the halo has rows for top logic, and the
 slivers between the halo and the partitions beside it, about 1.08 um wide,
 have none.
 
-The LEF abstract does not show the keep-out. Its obstructions cover the whole
-outline on every layer, so a router working from the abstract sees no room
-for the TSV field's wires. Before you route the TSV field, cut the keep-out
-out of the abstract's obstructions.
+The top's LEF abstract leaves the keep-out open on every layer, so that you
+can route the TSV field's wires through it from the abstract. Its halo stays
+blocked, because the wide ends of the top's M8 straps at the halo need more
+spacing than a LEF obstruction can state.
 
 Scan
 ----
@@ -865,9 +866,6 @@ Open items
 * The top logic fills 25.3% of its rows against a starting utilization of
   64%; a floorplan with rows only on data-flow islands reached 71% but did
   not close timing or route (run 015).
-* The LEF abstract of each level blocks every layer over the whole outline,
-  the keep-out included. Cut the blockage back over the keep-out before you
-  route the die's TSV field through it.
 * The top's IR drop has 0.19 points to spare, at the east partition beside
   the keep-out, and the partition's hold slack at sign-off is +2.8 ps in
   shift mode at the fast corner.
