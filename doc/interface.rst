@@ -282,7 +282,10 @@ from cycle R+3 of the write that sets its bit.
      - Not checked.
    * - 6
      - Counted on ``host_cmd`` from the cycle in which ``rst_n`` falls, with
-       the timing values programmed before the reset.
+       the timing values programmed before the reset. A host command sampled
+       in that cycle leaves in cycle Y+10 or later, and the last micro-op
+       command in Y+5 (see Reset behaviour), so the wait covers every
+       micro-op command.
      - Not checked.
 
 A broken rule 1, 2 or 3 sets ``CONTRACT_ERROR`` of the pseudo-channel at the
@@ -302,9 +305,9 @@ lend-start sequence) before any micro-op reaches it.
 The interleaver times each rule from a host command with the timing registers
 in force in the cycle before the command leaves on ``tsv_cmd``, so the
 registers must hold the DRAM's values before the host commands that precede a
-lend. After a ``ck`` reset,
-program the timing registers first, and wait 256 cycles after the reset ends
-or after any timing-register write before the next ``LEND`` write.
+lend. After a ``ck`` reset, program the timing registers first. Before the next
+``LEND`` write, wait 256 cycles after the cycle in which ``rst_n`` rises and
+after any timing-register write.
 
 To reclaim banks, stop the compute units from posting micro-ops to them, clear
 their ``LEND`` bits, and poll ``LEND_IDLE``. When it reads 1 for a bank, the
@@ -372,6 +375,13 @@ Cycle E is the cycle in which the register write in question takes effect.
      - Round-robin over the 32 pseudo-channels, one grant per cycle.
    * - Activate grant in a phase-0 cycle
      - It takes a token from the bucket just loaded with ``TOKENS``.
+   * - ``BUDGET`` write and the budget period
+     - The write restarts neither the period nor the bucket. From cycle E the
+       phase wraps to 0 after the new ``PERIOD - 1``, or in cycle E+1 if it
+       has already reached it. The new ``TOKENS`` is loaded in the first
+       phase-0 cycle from E on. Until then the bucket keeps what is left of
+       the old one, and a pseudo-channel keeps a token it holds until it is
+       used or the period ends.
    * - Register write and micro-ops in flight
      - The decisions of cycle E use the new value. Commands decided before E
        still leave, the second half of an ``ACT`` decided in E-1 in cycle
@@ -395,7 +405,8 @@ Cycle E is the cycle in which the register write in question takes effect.
        sees before the top's copy of ``LEND`` shows the bank lent is dropped.
        From E an entry for the bank is kept, and it waits in the window until
        the lend-start's ``REFPB`` has been decided. Post micro-ops for the bank
-       after the write has been answered.
+       after the write has been answered. None of them is then dropped for
+       the bank not being lent.
    * - ``LEND`` set again while its bank is still being reclaimed
      - The reclaim finishes, ``LEND_IDLE`` does not rise, and the lend-start
        sequence follows. Every micro-op for the bank that a link accepted
@@ -406,9 +417,9 @@ Cycle E is the cycle in which the register write in question takes effect.
      - Each write restarts the flush, so ``LEND_IDLE`` waits for every
        micro-op accepted before the last write.
    * - Timing-register write while banks are owned
-     - The software sequence forbids it, but the write is accepted. It takes
-       full effect within two cycles, and the commands decided in those two
-       cycles may use either value. A rule from a command that left earlier
+     - The software sequence forbids it, but the write is accepted. The
+       decisions of cycles E and E+1 may use either value, and those from
+       E+2 on use the new one. A rule from a command that left earlier
        keeps the value in force in the cycle before that command left, so a
        longer new value is not applied to it.
    * - Two AHB transfers
@@ -584,7 +595,9 @@ A pseudo-channel *accepts* micro-ops while ``ENABLE`` is 1 and
 Write checks
 
 A write is rejected with ERROR, and the register is left unchanged, when its
-value breaks a check below. Registers not listed take any value.
+value breaks a check below. Registers not listed take any value. Each of the
+four partitions checks a timing-register write by the same rule, so either all
+four copies take the value or none does.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +629,8 @@ Register access timing
 
 The slave answers every transfer after the ``ck`` side has done it, so the
 number of wait states depends on the phase of the two clocks. The bench must
-not rely on it. What it can rely on is when a write takes effect, given here
-for a simulation without delays:
+not rely on it. What it can rely on is when a write takes effect and when a
+read samples its register, given here for a simulation without delays:
 
 1. The data phase of a transfer starts at the ``hclk`` edge E0 that samples a
    valid address phase (``HSEL``, ``HREADY`` and ``HTRANS[1]`` high). At the next
@@ -628,7 +641,12 @@ for a simulation without delays:
 3. A write to a top register takes effect in cycle R+1. A write to a partition
    register takes effect in cycle R+3, in every partition that it addresses.
    "Takes effect in cycle n" means that the decisions made in cycle n, and so
-   the micro-op commands on ``tsv_cmd`` in cycle n+1, use the new value.
+   the micro-op commands on ``tsv_cmd`` in cycle n+1, use the new value. The
+   top's copy of ``LEND``, which the crossbar uses, changes in cycle R+1.
+4. A read returns the value that a top register holds in cycle R, or that a
+   partition or timing register holds in cycle R+2. A counter read therefore
+   includes the events up to cycle R-1 for a top counter and up to R+1 for a
+   partition counter.
 
 Reset behaviour
 ---------------
@@ -686,8 +704,8 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
    * - ``hclk`` domain in reset
      - Only the slave and its half of the handshake are reset. The
        configuration and the micro-op traffic carry on, and no access is
-       performed that no transfer asked for. ``ahb_hrdata`` reads 0 from the
-       reset until the response of the next read.
+       performed that no transfer asked for. ``ahb_hrdata`` reads 0 from
+       ``hclk`` cycle Z+2 until the response of the next read.
    * - End of ``hclk`` reset
      - The slave runs from ``hclk`` cycle W+1. The first transfer served is
        one whose address phase is sampled at edge W+2.
@@ -840,3 +858,5 @@ Timing at the partition boundary:
   ``act_grant`` in the same cycle, and the token is held from the next cycle.
 * A register request in cycle n gets its response in cycle n+2. A write takes
   effect in cycle n+2.
+* Every output but ``tsv_cmd`` is 0 from the cycle after the partition enters
+  reset up to and including its first cycle out of reset.
