@@ -233,7 +233,7 @@ must keep these rules:
    shared pseudo-channel. The interleaver issues at most ``UOP_FAW_SHARE``.
 4. On a shared pseudo-channel, a gap of at least ``tRP + tRREFD + 2`` cycles
    (26 with the reset values) in which the host leaves the channel's row slot
-   empty, at least once in every ``REFI`` cycles. A host command of either
+   empty, in every ``REFI`` consecutive cycles. A host command of either
    pseudo-channel of the channel in the row slot breaks the gap. The gap lets
    the interleaver precharge an open owned bank and refresh it in one gap.
 5. Every spacing rule of the DRAM between its own commands and the micro-op
@@ -267,13 +267,18 @@ from cycle R+3 of the write that sets its bit.
      - In cycle n+1, when the command is in delay stage 1.
    * - 3
      - Counted on ``tsv_cmd``, by the output cycles of the ``ACT`` first
-       halves, over any ``tFAW`` consecutive cycles.
+       halves, over any ``tFAW`` consecutive cycles. Two first halves that
+       leave in cycles a and b count together when b - a is less than
+       ``tFAW``. With ``UOP_FAW_SHARE`` of 1 and ``tFAW`` of 18, four host
+       ``ACT`` commands whose first halves leave in cycles a to a+18 keep the
+       rule, and four in cycles a to a+17 break it.
      - In cycle n+11, when the first half sampled in cycle n is in delay
        stage 11, against the host ``ACT`` commands that left before it.
    * - 4
-     - Counted on ``host_cmd``: ``tRP + tRREFD + 2`` consecutive cycles with
-       an empty row slot, at least once in every ``REFI`` cycles. The same
-       gap reaches ``tsv_cmd`` 12 cycles later.
+     - Counted on ``host_cmd``: every window of ``REFI`` consecutive cycles
+       holds ``tRP + tRREFD + 2`` consecutive cycles with an empty row slot.
+       The window slides, because the phase of the refresh walk cannot be
+       seen from the host. The same gap reaches ``tsv_cmd`` 12 cycles later.
      - Not checked. A lent bank that goes ``16*REFI`` cycles without its
        refresh sets ``REFRESH_OVERDUE``.
    * - 5
@@ -637,7 +642,9 @@ read samples its register, given here for a simulation without delays:
    ``hclk`` edge E1 the slave samples ``HWDATA`` and toggles its request flag.
 2. The flag crosses through a two-flop synchronizer clocked by ``ck``. Let
    edge R be the second ``ck`` rising edge strictly after E1. The ``ck`` side
-   performs the access in cycle R (the ``ck`` cycle that starts at R).
+   performs the access in cycle R (the ``ck`` cycle that starts at R). The
+   one exception is a partition access at the end of a ``ck`` reset, which
+   is held one cycle (see Reset behaviour).
 3. A write to a top register takes effect in cycle R+1. A write to a partition
    register takes effect in cycle R+3, in every partition that it addresses.
    "Takes effect in cycle n" means that the decisions made in cycle n, and so
@@ -666,9 +673,12 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
    * - Start of ``ck`` reset
      - The top is in reset from cycle Y+2 and the partitions from cycle Y+4.
        ``link_ready`` is low from cycle Y+2, and every AHB transfer performed
-       from cycle Y+2 gets ERROR. A partition register write performed before
-       Y+2 whose effect falls in cycle Y+4 or later is lost with the rest of
-       the configuration. The activate budget grants nothing from cycle Y+2.
+       from cycle Y+2 gets ERROR. A partition or timing-register access
+       performed in cycle Y-1, Y or Y+1 also gets ERROR with read data 0,
+       because its answer would come after the top has entered reset. A write
+       among them can still take effect in the partitions, and is lost with
+       the rest of the configuration when they enter reset in cycle Y+4. The
+       activate budget grants nothing from cycle Y+2.
        A micro-op ``ACT`` can still be decided in cycles Y+2 and Y+3 with a
        token granted before, and other micro-op commands until the partitions
        enter reset. ``tsv_cmd`` therefore carries micro-op commands up to
@@ -689,8 +699,13 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
      - The top leaves reset in cycle X+2 and the partitions in cycle X+4.
        ``link_ready`` can first be high in cycle X+3, and a transfer in that
        cycle is taken. An AHB transfer performed in cycle X+1 or earlier gets
-       ERROR, and the first one served is one performed in cycle X+2. The
-       first ``LEND`` write must wait as the Software sequence says.
+       ERROR, and the first one served is one performed in cycle X+2. A
+       partition or timing-register access that would be performed in cycle
+       X+2 is held one cycle, because the partitions are still in reset. It
+       is performed in cycle X+3, so a write takes effect in the partitions in
+       cycle X+6 and in the top's copy of ``LEND`` in X+4, and the answer comes
+       one cycle later. Top registers are not held. The first ``LEND`` write
+       must wait as the Software sequence says.
    * - After ``ck`` reset
      - With F = X+4 the partitions' first cycle out of reset, the interleaver
        decides no ``PRE`` before cycle F+63 and no ``ACT`` or ``REFPB``
@@ -704,8 +719,13 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
    * - ``hclk`` domain in reset
      - Only the slave and its half of the handshake are reset. The
        configuration and the micro-op traffic carry on, and no access is
-       performed that no transfer asked for. ``ahb_hrdata`` reads 0 from
-       ``hclk`` cycle Z+2 until the response of the next read.
+       performed that no transfer asked for. From ``hclk`` cycle Z+2 to W+1
+       the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and
+       ignores every address phase, so a transfer started then ends at once
+       with OKAY and is not performed. ``ahb_hrdata`` reads 0 from cycle Z+2
+       until the response of the next read. Keep ``ahb_htrans`` IDLE while
+       ``hresetn`` is low and until edge W+2, since the response cannot show
+       that a transfer was ignored.
    * - End of ``hclk`` reset
      - The slave runs from ``hclk`` cycle W+1. The first transfer served is
        one whose address phase is sampled at edge W+2.
