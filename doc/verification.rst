@@ -210,10 +210,15 @@ Top level (``caracara_nmci``)
        part: the two ``ACT`` first halves fall in different budget windows
      - ``idle_pc_latency_cycles``
    * - ``ck_reset``
-     - Three resets of the ``ck`` domain alone in mid-traffic. An access
-       during the reset, accesses performed in cycle X+1 and X+2, a transfer
-       on every link in cycle X+3, configuration back to reset, a lend at once
-       after the reset, and the host's recovery of the banks that were owned.
+     - Three resets of the ``ck`` domain alone in mid-traffic. Each is
+       asserted so that a partition or timing access is performed in cycle
+       Y-1, Y or Y+1 (a read of ``LEND``, a write of ``FAW_REFRESH`` and a
+       read of it). An access during the reset, accesses performed in cycle
+       X+1 and X+2, a transfer on every link in cycle X+3, configuration back
+       to reset, a lend at once after the reset, and the host's recovery of
+       the banks that were owned. The first reset ends with a ``LEND`` write
+       of bank 4 of pseudo-channel 9 performed in X+2, and a host ``PRE`` of
+       that bank is sampled in X+4.
        Before the traffic, in the floor part, ``tRFC`` is 250, above its
        reset value, a host ``REFPB`` to bank 6 of pseudo-channel 12 leaves
        78 cycles before a reset of 8 cycles, and the bank is lent as soon as
@@ -225,7 +230,10 @@ Top level (``caracara_nmci``)
        ``MISC`` commands on pseudo-channel 11 hold the ``ACT`` back by 0, 1
        or 2 decisions, so that a refused grant, a token held across the
        top's entry and ``ACT`` decisions in Y+2 and Y+3 all occur.
-     - ``ERROR`` in reset, ``link_ready`` timing, reset values. Floor part:
+     - ``ERROR`` in reset, ``ERROR`` with read data 0 for the accesses
+       from Y-1 to Y+1, ``link_ready`` timing, reset values.
+       ``CONTRACT_ERROR`` of pseudo-channel 9 stays 0, because the write in
+       X+2 waits for the partitions and takes effect in X+6. Floor part:
        the lend-start ``PRE`` decided in F+63 and its ``REFPB`` in F+255.
        Entry part: an ``ACT`` exactly when its grant (h+7) falls by Y+1 and
        its decision by Y+3, in the cycle the pipeline gives
@@ -335,11 +343,14 @@ Top level (``caracara_nmci``)
        field, ``PERIOD`` of 0, read-only registers), unmapped addresses,
        sizes other than a word, unaligned addresses, ``STATUS`` and counter
        clearing. Then four resets of the ``hclk`` domain alone, each at
-       another point of a write, and one on an idle bus, each followed by a
-       transfer in the first cycle the slave runs.
+       another point of a write and each followed by a transfer in the first
+       cycle the slave runs, and one on an idle bus, followed by a ``BUDGET``
+       write whose address phase is sampled at edge W+1.
      - register map, configuration kept through an ``hclk`` reset, no access
        without a transfer, ``HRDATA`` zero from an ``hclk`` reset until the
-       next read
+       next read, ``HREADYOUT`` high and ``HRESP`` OKAY in every ``hclk``
+       cycle from Z+2 to W+1. The write at W+1 ends at once with OKAY and
+       leaves ``BUDGET`` unchanged
      -
    * - ``random``
      - Seed 3: random timing within the register map (long ``tCCDL`` and
@@ -388,11 +399,15 @@ Partition (``nmci_partition``)
        lent bank of pseudo-channel 1, and the first refresh ``PRE`` seen on
        ``tsv_cmd`` is answered by a host ``ACT`` of its bank that leaves
        ``tRP`` after it, in the first cycle in which the ``REFPB`` could
-       leave. The ``ACT`` keeps every DRAM rule and breaks rule 1.
+       leave. The ``ACT`` keeps every DRAM rule and breaks rule 1. At the
+       end, with ``UOP_FAW_SHARE`` of 1, four host ``ACT`` first halves are
+       spread over exactly ``tFAW`` cycles on pseudo-channel 6 and over
+       ``tFAW - 1`` on pseudo-channel 7.
      - ``STATUS``, ``DROPPED``, a refresh during the error. Refresh part:
        ``CONTRACT_ERROR``, the ``ACT`` between the task's ``PRE`` and its
        ``REFPB``, a second ``PRE`` between them, no ``REFPB`` into an open
-       bank
+       bank. Rule 3 at its edge: the spread seen on ``tsv_cmd``,
+       ``CONTRACT_ERROR`` clear on pseudo-channel 6 and set on 7
    * - ``registers``
      - Every register of the partition over the register bus, refused and
        unmapped accesses.
