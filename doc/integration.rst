@@ -250,14 +250,17 @@ of ``rst_n`` (edge Y when it falls, edge X when it rises):
      - Event
    * - Y+2
      - The top is in reset. ``link_ready`` is low, the activate budget grants
-       nothing, and AHB transfers performed from this cycle get ERROR. A
-       micro-op ``ACT`` can still be decided in Y+2 and Y+3 with a token
-       granted before.
+       nothing, and AHB transfers performed from this cycle get ERROR, as do
+       partition and timing-register accesses performed from Y-1. A micro-op
+       ``ACT`` can still be decided in Y+2 and Y+3 with a token granted
+       before.
    * - Y+4
-     - The partitions are in reset. A partition register write performed
-       before Y+2 whose effect falls in Y+4 or later is lost.
+     - The partitions are in reset, and every partition register write
+       that has taken effect is lost.
    * - X+2
-     - The top leaves reset.
+     - The top leaves reset. The first AHB transfer served is one performed
+       in this cycle. A partition or timing-register access is held until
+       X+3, while the partitions are in reset.
    * - X+3
      - ``link_ready`` can first be high, and a transfer in this cycle is
        taken.
