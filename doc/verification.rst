@@ -142,7 +142,8 @@ Checks
        an outstanding one. Where no micro-op may be dropped, none is passed
        over and all have issued when the run drains. Micro-ops of a bank are
        forgotten when ``LEND_IDLE`` rises, so an old one that issues after a
-       re-lend fails the run.
+       re-lend fails the run. Each lane posts only its own range of columns
+       (16 per lane), so that a column tells the links apart.
    * - Activate budget
      - At the top, micro-op ``ACT`` first halves in the output cycles from
        phase 2 to phase ``PERIOD + 1`` never exceed ``TOKENS``. In the
@@ -169,6 +170,23 @@ Checks
        the interleaver within ``17*REFI`` cycles of its previous refresh (the
        interval of ``16*REFI`` and one step of the pointer for the host's
        gap), and two refreshes of one bank lie at least ``15*REFI`` apart.
+
+The scoreboard has three known limits, which no run fails on:
+
+* When two links hold the same column for one bank, both at the head of
+  their lane, a column command is matched to the lower link. Every bench part
+  keeps its columns in its lane's range, so this can only happen when a part
+  breaks that rule. The guard part of the partition ``full_queue`` run
+  posts lane 0 entries with columns 16 to 63, which is safe only because it
+  runs on a drained board with every skip reported.
+* Where the RTL may drop entries (a contract error, a disabled
+  pseudo-channel, entries for an unlent bank), the dropped entries stay on the
+  board and are passed over later without a report, so in those runs a lost
+  micro-op is not caught.
+* Sign-off runs each part with one seed. The partition ``errors`` run once
+  pushed, in its refresh part, columns outside their lanes' ranges; it
+  passed with seed 1 and failed the scoreboard with 8 of 68 other seeds
+  until the part took its columns from the lane sequences.
 
 Runs
 ----
@@ -399,10 +417,10 @@ Partition (``nmci_partition``)
        lent bank of pseudo-channel 1, and the first refresh ``PRE`` seen on
        ``tsv_cmd`` is answered by a host ``ACT`` of its bank that leaves
        ``tRP`` after it, in the first cycle in which the ``REFPB`` could
-       leave. The ``ACT`` keeps every DRAM rule and breaks rule 1. At the
-       end, with ``UOP_FAW_SHARE`` of 1, four host ``ACT`` first halves are
-       spread over exactly ``tFAW`` cycles on pseudo-channel 6 and over
-       ``tFAW - 1`` on pseudo-channel 7.
+       leave. The ``ACT`` keeps every DRAM rule and breaks rule 1. Before
+       the refresh part, with ``UOP_FAW_SHARE`` of 1, four host ``ACT``
+       first halves are spread over exactly ``tFAW`` cycles on
+       pseudo-channel 6 and over ``tFAW - 1`` on pseudo-channel 7.
      - ``STATUS``, ``DROPPED``, a refresh during the error. Refresh part:
        ``CONTRACT_ERROR``, the ``ACT`` between the task's ``PRE`` and its
        ``REFPB``, a second ``PRE`` between them, no ``REFPB`` into an open
@@ -429,8 +447,11 @@ Partition (``nmci_partition``)
      - Four settings of tokens, period and withheld grants.
      - tokens
    * - ``reset``
-     - Two partition resets in mid-traffic, a lend at once after each.
-     - reset values, the reset floor
+     - Two partition resets in mid-traffic, a lend at once after each. In
+       the last cycle of the second reset a ``CONTROL`` write of
+       pseudo-channel 0 is requested.
+     - reset values, the reset floor, no answer to the write and
+       ``CONTROL`` still 0
    * - ``ownership``
      - Every bank of every pseudo-channel reclaimed between its lend-start
        ``PRE`` and ``REFPB``, group reclaims behind full queues,
