@@ -444,6 +444,32 @@ utilization is measured as the floorplan check measures it.
      - 3,591
      - 25.3%
      - 20.6%
+   * - 018 partition, release 1.0
+     - 2026-12-21
+     - partition
+     - synthesis of e5dbb4d
+     - routed, whole sign-off, PASS
+     - +15.7
+     - 0
+     - +2.8
+     - 14
+     - 0
+     - 14,353
+     - 69.3%
+     - 7.7%
+   * - 018 top, release 1.0
+     - 2026-12-21
+     - top
+     - synthesis of e5dbb4d
+     - routed, whole sign-off, OPEN (mixed fill)
+     - +24.1
+     - 0
+     - +19.2
+     - 453
+     - 0
+     - 3,591
+     - 25.3%
+     - 20.6%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -464,3 +490,7 @@ Run 016 is no layout run either: it measures the goals at three candidates,
 each change alone and together, and runs the bench at every candidate count.
 Run 017 is ``make signoff`` from an empty build folder: both levels rebuilt,
 checked and signed off, with the pictures ``017_*_routed.png``.
+Run 018 is release 1.0: ``make signoff`` from a fresh checkout of commit
+e5dbb4d with an empty build folder, then ``signoff run --release`` on each
+level. Its layouts and figures equal those of run 017, and its pictures are
+``018_*_routed.png``.
