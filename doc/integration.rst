@@ -828,41 +828,46 @@ chapter, section Scan shift and reset from X, describe these checks in full.
 
 ``make ci`` runs the bench checks and builds both levels to GDS, with the
 floorplan check and ``signoff run --early`` on each placed stage, and the
-routed-layout, equivalence, scan-shift, flat-timing and four-state checks.
-and the pin-order check. It writes no hand-off views and runs no whole
+routed-layout, equivalence, scan-shift, flat-timing, four-state and pin-order
+checks. It writes no hand-off views and runs no whole
 sign-off. ``make signoff`` runs all of these checks, the views and their
 check, and both whole sign-off runs.
 
 Sign-off state
 --------------
 
-Run 017 rebuilt both levels with ``make signoff`` from an empty build folder
-(commit 8f0de1b for the partition, aed1fcf for the top, which differ only in
-the top bench's waits and the pending list).
+Release 1.0 is commit e5dbb4d. Run 018 rebuilt both levels with ``make
+signoff`` from a fresh checkout of it with an empty build folder, and then ran
+``signoff run --release`` on each level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 20 18 18 44
 
    * - Level
-     - Verdict
+     - Whole run
+     - Release run
      - Figures
    * - ``nmci_partition``
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - setup +15.7 ps, hold +2.8 ps, IR drop 0.557% against 0.8%, 156 mW,
        93,454 cells at synthesis
    * - ``caracara_nmci``
      - SIGNOFF OPEN
+     - SIGNOFF FAIL
      - every check passes but the goal ``mixed_fill_pct``; setup +24.1 ps,
        hold +19.2 ps, IR drop 2.010% against 2.2%, 695 mW with the four
        partitions
 
-The top is therefore not signed off. The partition is.
+The partition is signed off. The top is not, so treat its views as those of a
+block whose timing, power and layout checks pass but whose mixed-trace fill
+goal is open.
 
 Open items
 ----------
 
-* The mixed-trace fill is 36% against its goal of 50% (runs 016 and 017).
+* The mixed-trace fill is 36% against its goal of 50% (runs 016 and 018).
   About half the free column slots are lost to read/write turnaround, most
   of them after host columns, which no choice among the candidates can
   recover. ``signoff/pending`` lists it with its cause.
@@ -872,6 +877,10 @@ Open items
 * The top's IR drop has 0.19 points to spare, at the east partition beside
   the keep-out, and the partition's hold slack at sign-off is +2.8 ps in
   shift mode at the fast corner.
+* ``signoff run --release`` of the top says SIGNOFF FAIL on the open fill
+  goal, since a release run allows no open item.
+* The layout check lists the reset inputs ``rst_n`` and ``hresetn``, which
+  have no input delay on purpose (see Resets).
 * ``make signoff`` does not run ``make power-sources``; the feed points in
   ``signoff/caracara_nmci.power.toml`` come from the top's mesh, which no
   run since they were written has changed.
