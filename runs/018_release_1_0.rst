@@ -244,4 +244,6 @@ What was not run or is open
   model (a refresh part that posted columns outside its lanes' ranges, which
   failed the scoreboard with 8 of 68 seeds but not with seed 1, and a register
   request in the last cycle of a partition reset). The release's own bench
-  passes with its seed, and no RTL changed.
+  passes with its seed, and no RTL changed. On commit bae41f5 the CI run's
+  partition bench, coverage and mutants pass with the changed bench: 30 of 30
+  and 18 of 20 mutants caught, 3.4 s of simulation for the 12 runs.
