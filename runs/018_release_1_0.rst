@@ -238,8 +238,13 @@ What was not run or is open
 * ``make signoff`` does not run ``make power-sources``. The top's feed points
   in ``signoff/caracara_nmci.power.toml`` come from the top's mesh, which no
   run since they were written has changed.
-* The candidate sweep (``make bench-sweep``) and the model's trace run were
-  not part of this run. The sweep's last run is run 016 on commit 8f0de1b.
+* The candidate sweep (``make bench-sweep``) and the model's trace run are
+  not part of ``make signoff``. The sweep ran after the release, on commit
+  3eef711, whose top bench and RTL are the release's and whose partition
+  model is that of commit 3bf7ff8: 84 of 84 runs pass and match the model,
+  in 51 s on 8 jobs. The mixed fill is 36, 39, 43, 45, 47, 47 and 49% at
+  ``CANDIDATES`` from 3 to 9, as in run 016. The model's trace run was not
+  repeated.
 * After the release, commit 3bf7ff8 changed the partition testbench and its
   model (a refresh part that posted columns outside its lanes' ranges, which
   failed the scoreboard with 8 of 68 seeds but not with seed 1, and a register
