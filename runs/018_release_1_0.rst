@@ -243,8 +243,9 @@ What was not run or is open
   3eef711, whose top bench and RTL are the release's and whose partition
   model is that of commit 3bf7ff8: 84 of 84 runs pass and match the model,
   in 51 s on 8 jobs. The mixed fill is 36, 39, 43, 45, 47, 47 and 49% at
-  ``CANDIDATES`` from 3 to 9, as in run 016. The model's trace run was not
-  repeated.
+  ``CANDIDATES`` from 3 to 9, as in run 016. ``make model-trace`` on commit
+  902e51f played the reference mixed trace on the model alone (MODEL-RUN
+  PASS, 4,624 cycles, 5,745 lines of TSV).
 * After the release, commit 3bf7ff8 changed the partition testbench and its
   model (a refresh part that posted columns outside its lanes' ranges, which
   failed the scoreboard with 8 of 68 seeds but not with seed 1, and a register
