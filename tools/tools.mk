@@ -60,6 +60,19 @@ sim: $(KIT_STAMP)
 	@echo "sim: $(SIM_TOP) from $(SIM_LIST), seed $(SIM_SEED) $(SIM_PLUSARGS)"
 	$(POPPY) sim -f $(SIM_LIST) -v $(SIM_CELL_MODELS) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS)
 
+# Run the top bench on the reference model alone, in a folder of its own
+# The bench reads its mixed trace relative to the folder, so each folder can
+# hold another trace. The file list must name its files by absolute path.
+STUDY_RUN_DIR ?=
+STUDY_LIST ?=
+STUDY_PLUSARGS ?=
+.PHONY: study-run
+study-run:
+	@if [ ! -d "$(STUDY_RUN_DIR)" ] || [ ! -f "$(STUDY_LIST)" ]; then echo "study-run: set STUDY_RUN_DIR and STUDY_LIST" >&2; exit 1; fi
+	@if ! command -v $(POPPY) > /dev/null; then echo "study-run: the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+	cd $(STUDY_RUN_DIR) && $(POPPY) sim -f $(abspath $(STUDY_LIST)) --top caracara_nmci_tb --threads 1 --build-threads 1 \
+	    --seed $(SIM_SEED) $(STUDY_PLUSARGS)
+
 # Play a trace on the reference model alone
 # The run has no RTL and no cell models, so it needs no kit copy.
 TRACE ?= tests/cases/mixed_trace.hex
