@@ -470,6 +470,32 @@ utilization is measured as the floorplan check measures it.
      - 3,591
      - 25.3%
      - 20.6%
+   * - 019 partition, release 1.0 baseline
+     - 2026-12-22
+     - partition
+     - synthesis of e5dbb4d, 93,454 cells
+     - placed, then repaired
+     - -99.6, then +5.5
+     - -3,970, then 0
+     - -10.6, then +2.4
+     - not run
+     - n/a
+     - not measured
+     - 66%, then 65%
+     - not measured
+   * - 019 partition, held-write trial
+     - 2026-12-22
+     - partition
+     - trial patch on e5dbb4d, 99,621 cells
+     - placed, then repaired
+     - -0.5, then +23.2
+     - -0.5, then 0
+     - -10.8, then +2.0
+     - not run
+     - n/a
+     - not measured
+     - 70%, then 68%
+     - not measured
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -494,3 +520,7 @@ Run 018 is release 1.0: ``make signoff`` from a fresh checkout of commit
 e5dbb4d with an empty build folder, then ``signoff run --release`` on each
 level. Its layouts and figures equal those of run 017, and its pictures are
 ``018_*_routed.png``.
+Run 019 runs the held-write policy of the release 1.1 plan in the reference
+model, and places the partition with a trial of its write path beside release
+1.0 (issue loop +28.4 ps against +19.3 ps after repair, ``make
+report-loop-paths``). Its picture is ``019_nmci_partition_trial_place.png``.
