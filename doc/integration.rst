@@ -870,7 +870,10 @@ Open items
 * The mixed-trace fill is 36% against its goal of 50% (runs 016 and 018).
   About half the free column slots are lost to read/write turnaround, most
   of them after host columns, which no choice among the candidates can
-  recover. ``signoff/pending`` lists it with its cause.
+  recover. Holding micro-op writes back for host write turns raised it to
+  37.7% in the reference model only (run 019), so the design was not changed
+  and nothing of it differs for you from release 1.0. ``signoff/pending``
+  lists the goal with its cause.
 * The top logic fills 25.3% of its rows against a starting utilization of
   64%; a floorplan with rows only on data-flow islands reached 71% but did
   not close timing or route (run 015).

@@ -623,6 +623,29 @@ Each line holds one 64-bit record, selected by its top four bits:
    * - 0
      - End of the trace.
 
+Policy studies on the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition model can also hold micro-op writes back in a two-entry buffer
+per pseudo-channel and issue them in write turns, the policy that release 1.1
+was to build (run 019). The option is off unless you give ``+write_hold``, so
+every bench run of sign-off runs the model of release 1.0. ``+write_age=N``
+sets the age bound, ``+write_triggers=MASK`` the triggers (``host`` in bit 0,
+``order``, ``full``, ``age`` and ``idle`` above it), ``+write_report`` prints
+the releases by trigger at the end, and ``+write_unordered`` drops per-bank
+order, for a diagnostic only.
+
+``scripts/write_hold_study.py`` runs the top bench unchanged on the model
+alone, with ``model/nmci_model_design.sv`` standing in for the design, on the
+reference trace or on traces of other generator seeds, each in a folder of its
+own. The bench's compare of design and model is then trivial, but its monitor,
+scoreboard and fill count work as usual:
+
+.. code-block:: sh
+
+   python3 scripts/write_hold_study.py --out build/study --seeds 2 3 4 5 --goals \
+       --setting "1.0:" --setting "held:+write_hold +write_age=64 +write_triggers=19"
+
 Scan shift and reset from X
 ---------------------------
 
