@@ -481,10 +481,15 @@ the same cells for release 1.0), layout on 8 threads with seed 1:
    make kit
    make synth LEVEL=nmci_partition SYNTH_THREADS=8
    make layout LEVEL=nmci_partition LAYOUT_TO=place_repair_timing LAYOUT_THREADS=8
+   make layout LEVEL=nmci_partition LAYOUT_TO=place LAYOUT_THREADS=8
    make report-paths LEVEL=nmci_partition LAYOUT_ODB=3_place
    make report-loop-paths LEVEL=nmci_partition LAYOUT_ODB=3_place
    make report-paths LEVEL=nmci_partition LAYOUT_ODB=3_6_place_repair_timing
    make report-loop-paths LEVEL=nmci_partition LAYOUT_ODB=3_6_place_repair_timing
+
+These commands on a fresh clone of commit e1ee8c3 with the patch applied gave
+the trial's cells and both loop figures again to the digit (3.9 minutes to
+the repaired placement).
 
 What was not run
 ----------------
