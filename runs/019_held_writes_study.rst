@@ -314,8 +314,9 @@ lost slots in which the held-write causes were present.
      - 90 / 114 / 51
      - 255 / 71
 
-Every run's bench verdict is PASS, and so is each goal test's. The other goals
-are the same for both designs: 4000 micro-ops per 1000 cycles with the host
+Every run's bench verdict is PASS, and so is each goal test's. The goal tests
+play no trace, so each ran once a design. The other goals are the same for
+both designs: 4000 micro-ops per 1000 cycles with the host
 idle (``test=workload``), 500 columns per 1000 cycles on one pseudo-channel
 (494 on random groups, ``test=single_pc``), an idle latency of 10 cycles
 (``test=latency``) and a host latency of 12 cycles in every run. In the
