@@ -65,7 +65,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Run a script in laypnr on the flow's settings, with a stage's database named
 layout_script = $(layout_make) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $(1))) LAYOUT_ODB=$(2) $(3) run
 
-.PHONY: layout layout-netlist layout-clean layout-def layout-handoff check-floorplan report-outline report-paths report-loop-paths report-congestion report-slvt partition-views
+.PHONY: layout layout-netlist layout-clean layout-def layout-handoff check-floorplan report-outline report-paths report-loop-paths report-macro-clocks report-congestion report-slvt partition-views
 
 # Hand the netlist and constraints to the flow
 # A new netlist or new constraints empty the variant's results, since make is
@@ -138,6 +138,10 @@ report-paths:
 # Report the issue loop's worst paths through the channel grant
 report-loop-paths:
 	$(call layout_script,$(CURDIR)/scripts/report_loop_paths.tcl,$(LAYOUT_ODB),)
+
+# Report the macro clock pins' arrival and slew, and the macros' paths
+report-macro-clocks:
+	$(call layout_script,$(CURDIR)/scripts/report_macro_clocks.tcl,$(LAYOUT_ODB),)
 
 # Route a placed stage globally and report its overflow
 report-congestion:
