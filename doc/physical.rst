@@ -256,6 +256,21 @@ partitions' registers behind it. Every port of the top therefore sees some
 550 ps of clock latency, and the 5% derate on it costs about 55 ps of hold at
 each port, which hold repair pays for with delay buffers.
 
+Each macro clock pin is driven by its own clock gate, and after global
+placement ``flow/scripts/macro_clock_gates.tcl`` checks that a gate alone drives
+each pin, gives it an ``ICGx8DC`` and sets it onto the pin, so that the
+detailed placer puts it on the nearest free site beside the macro. An
+``ICGx1`` would give the 25 fF pin about 330 ps of slew at the slow corner,
+against about 50 ps for the ``ICGx8DC``. The tree builder balances the
+branches behind clock gates against the rest of the tree and counts the delay
+behind each gate, so a gate's clock pin is reached earlier by the delay of the
+gate and what follows it, and the macro pin arrives where an ungated pin
+would. In the partition the builder sizes the gate down again and puts a
+``BUFx12`` behind it at the pin, and at the top it keeps the ``ICGx8DC``
+alone. On release 1.0 the gates moved the partition's macro pins by -1.5 to
++18.2 ps and the top's by -44.7 to +4.6 ps at the tree stage, and left every
+macro read-data path with 22 ps or more (run 021).
+
 After the tree the flow sets ``clock_tree_built``, reads the constraints again,
 so that the port budgets count from the mean arrival of the built tree,
 repairs setup and hold and legalizes. After detailed routing the router repairs
@@ -459,6 +474,10 @@ shift paths, which the layout flow times because it leaves ``scan_en`` free.
      - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
        own ``ck`` flops and a buffer before ``scan_out[4P+m]``
+
+The macros are not on the chains. Their clock gates take ``scan_en`` as the
+test enable like every other gate, so in shift every macro port is clocked in
+every cycle, as in release 1.0.
 
 No chain ends on the first stage of a synchronizer. ASAP7's scan flops have
 only an inverted output, so every chain inverts from flop to flop. The stitching
