@@ -71,6 +71,7 @@ module nmci_link_ingress (
 
     nmci_rf64x64 u_fifo_low (
         .clk           (ck),
+        .test_enable   (scan_en),
         .write_enable  (store),
         .write_address (write_pointer),
         .write_data    (input_word[63:0]),
@@ -81,6 +82,7 @@ module nmci_link_ingress (
 
     nmci_rf64x64 u_fifo_high (
         .clk           (ck),
+        .test_enable   (scan_en),
         .write_enable  (store),
         .write_address (write_pointer),
         .write_data    (input_word[127:64]),

@@ -176,6 +176,7 @@ module nmci_partition #(
         ) u_queue (
             .clk             (ck),
             .reset_n         (partition_reset_n),
+            .scan_en         (scan_en),
             .window_count    (window_count[4*l +: 4]),
             .staged_count    (staged_count),
             .staged_oldest   (staged_oldest),

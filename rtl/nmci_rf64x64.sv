@@ -1,7 +1,8 @@
-// Register file on one clock
+// Register file with gated port clocks
 
 module nmci_rf64x64 (
     input  logic        clk,
+    input  logic        test_enable,
     input  logic        write_enable,
     input  logic [5:0]  write_address,
     input  logic [63:0] write_data,
@@ -10,12 +11,32 @@ module nmci_rf64x64 (
     output logic [63:0] read_data
 );
 
+    // Clock each port only in cycles that access it
+    // A port whose clock stays low keeps its contents and read word, as it does
+    // with its enable low, so the gates change power and not function.
+    logic read_clk;
+    logic write_clk;
+
+    nmci_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    nmci_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
     fakeregfile_64x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

@@ -5,6 +5,7 @@ module nmci_uop_queue #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic [3:0]  window_count,
     input  logic [2:0]  staged_count,
     input  logic [53:0] staged_oldest,
@@ -172,6 +173,7 @@ module nmci_uop_queue #(
 
     nmci_rf64x64 u_even (
         .clk           (clk),
+        .test_enable   (scan_en),
         .write_enable  (even_write),
         .write_address (even_write_address),
         .write_data    ({37'b0, even_write_data}),
@@ -182,6 +184,7 @@ module nmci_uop_queue #(
 
     nmci_rf64x64 u_odd (
         .clk           (clk),
+        .test_enable   (scan_en),
         .write_enable  (odd_write),
         .write_address (odd_write_address),
         .write_data    ({37'b0, odd_write_data}),
