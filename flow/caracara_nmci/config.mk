@@ -80,7 +80,7 @@ export MAX_ROUTING_LAYER = M7
 # The hclk flops stay off the chains, since every chain threads the partitions'
 # ck chains and none may cross between the clocks.
 export PLACE_DENSITY = 0.70
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = 16
 export SCAN_THREAD = 1
 export SCAN_SKIP_CLOCKS = hclk

@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_THREAD = 0
 export SCAN_SYNC_PATTERN = stage1
