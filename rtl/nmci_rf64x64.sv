@@ -31,6 +31,15 @@ module nmci_rf64x64 (
         .gated_clk   (write_clk)
     );
 
+    // Check that a port clock rises only in cycles that access the port
+    // The gate's enable and the macro's own enable are one signal, so a gate
+    // that stops gating changes power and no output. An unknown enable before
+    // reset passes, since it gives an unknown edge that accesses nothing.
+    read_clock_gated: assert property (@(posedge read_clk) disable iff (test_enable) read_enable !== 1'b0)
+        else $error("nmci_rf64x64: read clock rose without a read");
+    write_clock_gated: assert property (@(posedge write_clk) disable iff (test_enable) write_enable !== 1'b0)
+        else $error("nmci_rf64x64: write clock rose without a write");
+
     fakeregfile_64x64 u_macro (
         .rclk      (read_clk),
         .ren_in    (read_enable),
