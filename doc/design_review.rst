@@ -11,7 +11,11 @@ the specification was written. Rows T-1 to T-6 are faults that the benches
 found at other values of ``CANDIDATES`` after the first full pass, and rows
 R3-1 to R3-11 come from a third review, of the changes made for them and for
 the performance goals, by a reviewer who saw only the requirements and the
-changed specification.
+changed specification. Rows R5-1 to R5-5 come from a review of the plan for
+gated macro clocks, by a reviewer who saw the requirements, the plan, the
+design as built at release 1.0 and the macro's Liberty, and rows R5-6 to
+R5-13 from a fresh review of the changed chapters against the design as
+built, with the trial of run 021.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +353,99 @@ changed specification.
        marked as before the change, and the task's next command is given in
        one sentence.
      - none needed
+   * - R5-1
+     - ``ICGx1`` drives the 25 fF macro clock pin with about 360 ps of slew at
+       SS, so a buffer must follow it, and the gate and buffer add about
+       35 ps between the leaf and the pin. The queue read-data paths into the
+       window had +16.9 and +24.9 ps and would fail.
+     - serious
+     - The gate is trialled through the clock tree before any change, sized
+       for the pin and set at the macro by the layout script, and the tree is
+       balanced through the gates (Physical design, Clocking).
+     - run 021 (read data +22.1 ps in the partition, +30.7 ps at the top, at
+       the tree stage); the routed layouts and sign-off of run 022
+   * - R5-2
+     - Under the workload every link sends in every cycle, so the FIFO macros
+       are read and written in every cycle and gating saves nothing at the
+       top's FIFOs.
+     - moderate
+     - None needed. The power report shows no FIFO read or write in the whole
+       top workload, since every word takes the FIFO's bypass, so their gates
+       save their 47.3 mW of clock power.
+     - run 020; the top's power at sign-off in run 022
+   * - R5-3
+     - A top run on the mixed trace still takes each partition at its
+       workload power, so a busy figure would not show the drop where the
+       current is highest.
+     - moderate
+     - The top's busy run takes each partition at the power of the
+       partition's busiest run, and both drops are reported together.
+     - busy-activity power and drop runs of run 022
+   * - R5-4
+     - Qualifying the macro gates' enable with ``scan_en`` low adds logic
+       that no bench reaches, and breaks the rule that every gate takes
+       ``scan_en`` as its test enable.
+     - moderate
+     - The macro gates take ``scan_en`` as their test enable (Specification,
+       Clocks, resets and scan).
+     - scan shift simulation and mutants of run 022
+   * - R5-5
+     - The queue's enables come from registers, so no superset enable is
+       needed.
+     - note
+     - The gates take the exact enables.
+     - run 021 (gate enables +87 ps setup and +109 ps hold in the partition)
+   * - R5-6
+     - The gate's enable and the macro's own enable are one signal, so a gate
+       that stops gating (enable stuck at 1) changes no output, and no bench,
+       proof or sign-off check would fail while the partition's saving is
+       lost.
+     - moderate
+     - Assertions in ``nmci_rf64x64`` fail every run in which a port clock
+       rises while scan is off and its enable is low. With the read gate's
+       enable tied high, the partition's ``test=workload`` ran into 54,197
+       such failures.
+     - every bench run at both levels
+   * - R5-7
+     - The specification named the enables' registers wrongly (the window and
+       staging counts are not the queue's) and left out the pointers and the
+       FIFO's slot flags.
+     - minor
+     - The text names the units and the kinds of register.
+     - none needed
+   * - R5-8
+     - "Each macro pin arrives where an ungated pin would" was stated as an
+       equality, while run 021 measured moves of -44.7 to +18.2 ps.
+     - minor
+     - The chapters say "near", and the physical design chapter gives the
+       measured arrivals.
+     - runs 021 and 022
+   * - R5-9
+     - The trial patch held no new file, so it did not rebuild run 021.
+     - minor
+     - The patch was written again from the commits and applies to the
+       release 1.0 sources.
+     - run 021's patch, applied to commit ce80fae
+   * - R5-10
+     - Run 021 cited review row R5-5, which the table did not hold.
+     - minor
+     - Rows R5-1 to R5-5 are in this table.
+     - none needed
+   * - R5-11
+     - The scan sentence said the macros are reset, which no reset does.
+     - minor
+     - The specification says that the ``ck`` reset clears the counts and
+       pointers, so no word is read before it is written again.
+     - none needed
+   * - R5-12
+     - The slew of ``ICGx1`` into the pin was given as about 330 ps; the
+       RVT table at SS gives 357 ps.
+     - note
+     - About 360 ps, in the chapter, the script and run 021.
+     - none needed
+   * - R5-13
+     - The physical design chapter still gave release 1.0's first macro
+       arrivals at the top and said that the trees are all RVT.
+     - note
+     - Both are updated with the routed figures of run 022.
+     - run 022

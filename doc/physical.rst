@@ -260,11 +260,11 @@ Each macro clock pin is driven by its own clock gate, and after global
 placement ``flow/scripts/macro_clock_gates.tcl`` checks that a gate alone drives
 each pin, gives it an ``ICGx8DC`` and sets it onto the pin, so that the
 detailed placer puts it on the nearest free site beside the macro. An
-``ICGx1`` would give the 25 fF pin about 330 ps of slew at the slow corner,
+``ICGx1`` would give the 25 fF pin about 360 ps of slew at the slow corner,
 against about 50 ps for the ``ICGx8DC``. The tree builder balances the
 branches behind clock gates against the rest of the tree and counts the delay
 behind each gate, so a gate's clock pin is reached earlier by the delay of the
-gate and what follows it, and the macro pin arrives where an ungated pin
+gate and what follows it, and the macro pin arrives near where an ungated pin
 would. In the partition the builder sizes the gate down again and puts a
 ``BUFx12`` behind it at the pin, and at the top it keeps the ``ICGx8DC``
 alone. On release 1.0 the gates moved the partition's macro pins by -1.5 to

@@ -445,7 +445,7 @@ Clocks, resets and scan
 and macro of the top and to the partitions' clock pins, allowing for each
 partition's insertion delay. The FIFO and queue macros hang on the register
 tree behind their clock gates, and the tree is balanced through the gates, so
-each macro pin arrives where an ungated pin would. ``hclk`` enters on the east edge and clocks only the AHB slave and its
+each macro pin arrives near where an ungated pin would. ``hclk`` enters on the east edge and clocks only the AHB slave and its
 synchronizers.
 
 Each reset passes a two-flop synchronizer and is then used synchronously. The
@@ -465,16 +465,18 @@ Every macro port has a clock of its own. ``nmci_rf64x64`` drives the macro's
 by that port's own enable, so a port's clock pin rises only in a cycle that
 reads or writes through it. A port whose clock stays low keeps the array and
 the read word unchanged, which is what the macro does with its enable low, so
-the gates change power and not function. Both enables come from registers of
-the queue and the link ingress (``queue_count``, ``window_count``,
-``issued_reads``, ``staged_count`` and the FIFO's stored count and pending
-read), and ``ren_in`` and ``wen_in`` stay as they are.
+the gates change power and not function. Both enables are decoded, a few
+gates deep, from registers of the queue, staging, the scheduler and the link
+ingress (the queue's counts and pointers, the window and staging counts, and
+the FIFO's stored count, pending read and slot flags), and ``ren_in`` and
+``wen_in`` stay as they are.
 
 Clock gates are ``nmci_clock_gate`` cells, whose test enable is ``scan_en``.
 The macro clock gates take it too, so in scan shift every macro port is
-clocked in every cycle, with its enable as the scan chains leave it, and the
-macro contents are undefined after a scan test until the traffic that fills
-them is reset.
+clocked in every cycle, with its enable as the scan chains leave it, so the
+macro contents are undefined after a scan test. No reset clears the macros.
+The ``ck`` reset clears the counts and pointers, so no word is read before it
+has been written again.
 Every flop becomes a scan flop after the floorplan, and the chains are stitched
 by placement. The partition has 8 chains and the top 16, which thread the
 partitions' chains and the top's own flops. No chain crosses between ``ck`` and

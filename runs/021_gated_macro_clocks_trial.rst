@@ -16,7 +16,7 @@ change to the specification or the RTL. The patch is
 * ``flow/scripts/macro_clock_gates.tcl`` runs after global placement. It finds
   every clock pin of the macro, checks that a gate alone drives it, gives the
   gate an ``ICGx8DC`` (about 50 ps of slew into the 25 fF pin at SS, where
-  ``ICGx1`` gives 330 ps) and sets it onto the pin, so that the detailed
+  ``ICGx1`` gives about 360 ps) and sets it onto the pin, so that the detailed
   placer puts it on the nearest free site beside the macro.
 
 The tree script is unchanged. The tree builder balances the branches behind
