@@ -8,7 +8,10 @@ load_design $stage.odb [file tail $sdc_file]
 if {$stage_number >= 4} {
     set_propagated_clock [all_clocks]
 }
-if {$stage_number >= 5} {
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage_number >= 6 && [file exists $spef]} {
+    read_spef $spef
+} elseif {$stage_number >= 5} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Find the gate cell that drives a macro clock pin within the clock slew limit
-# The 25 fF pin takes about 330 ps of slew at SS from ICGx1. ICGx8DC gives about
+# The 25 fF pin takes about 360 ps of slew at SS from ICGx1. ICGx8DC gives about
 # 50 ps at SS and 30 ps at TT without a buffer behind it.
 set gate_name [expr {[info exists ::env(MACRO_CLOCK_GATE)] ? $::env(MACRO_CLOCK_GATE) : "ICGx8DC_ASAP7_75t_R"}]
 set gate_master [$db findMaster $gate_name]
