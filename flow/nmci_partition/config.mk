@@ -62,6 +62,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # than the flow, since it takes the port budgets from another reference
 # register, and flat timing reads a block's hold some 5 ps worse again.
 export HOLD_SLACK_MARGIN = 25
+# After routing, take out the hold buffers through which every path keeps 15 ps
+# more than that margin, and pad hold again to it on the routed wires. Hold
+# repair after the tree pads for clock delays that routing changes, and the
+# surplus cost the top's TSV outputs and the partition's scan inputs their
+# setup (run 022).
+export HOLD_TRIM_MARGIN = $(HOLD_SLACK_MARGIN)
+export HOLD_TRIM_ABOVE = $(shell echo "$(HOLD_SLACK_MARGIN) + 15" | bc)
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
