@@ -524,3 +524,11 @@ Run 019 runs the held-write policy of the release 1.1 plan in the reference
 model, and places the partition with a trial of its write path beside release
 1.0 (issue loop +28.4 ps against +19.3 ps after repair, ``make
 report-loop-paths``). Its picture is ``019_nmci_partition_trial_place.png``.
+Run 020 breaks release 1.0's power at the workload down by unit and group,
+from the instances of the sign-off power report (``scripts/power_breakdown.py``).
+Run 021 trials the gated macro clocks on release 1.0 through placement and the
+clock tree, with the patch and pictures ``021_*`` in ``runs/``.
+Run 022 is ``make signoff`` from a fresh checkout of commit a9ba8e3 with the
+gated macro clocks at both levels: both levels built and checked, the partition
+at 63.1 mW and the top at 274.8 mW, but each fails one slack item in sign-off.
+Its pictures are ``022_*_final.png``.
