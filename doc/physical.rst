@@ -245,11 +245,16 @@ synchronizers, which stand in the east half of the strip, on a tree of its own
 (16 buffers, 24 ps of skew).
 
 Both levels build their trees of ``BUFx12`` and ``BUFx8`` in RVT, with leaf
-clusters of at most 24 sinks within 40 um, routed from M4 up. Clock wires are
-estimated with M5's resistance and capacitance, where the platform's mean of
-all layers would count about 51 ohm/um against M5's 19. The queue and FIFO
-macros hang on the same tree as the registers: at the top their clock pins
-arrive at 490 to 520 ps against 525 to 575 ps at the registers. The top's tree
+clusters of at most 24 sinks within 40 um, routed from M4 up. Timing repair
+after the tree may resize the clock gates into LVT or SLVT, so the gates are
+not all RVT on the routed layouts. Clock wires are estimated with M5's
+resistance and capacitance, where the platform's mean of all layers would count
+about 51 ohm/um against M5's 19. The queue and FIFO macros hang on the same
+tree as the registers, each pin behind its own clock gate. On the routed
+layouts of run 022 at the slow corner the partition's 32 macro clock pins
+arrive at 350.0 to 364.1 ps (mean 358.9) against a mean of 348.0 ps at its
+registers, and the top's 16 at 568.4 to 585.5 ps (mean 579.6) against 608.6 ps,
+with 34 to 36 ps of slew at every pin. The top's tree
 reaches the partitions' clock pins at 170 to 230 ps, because each partition's
 Liberty view carries its own insertion delay and the tree is balanced to the
 partitions' registers behind it. Every port of the top therefore sees some
@@ -265,17 +270,23 @@ against about 50 ps for the ``ICGx8DC``. The tree builder balances the
 branches behind clock gates against the rest of the tree and counts the delay
 behind each gate, so a gate's clock pin is reached earlier by the delay of the
 gate and what follows it, and the macro pin arrives near where an ungated pin
-would. In the partition the builder sizes the gate down again and puts a
-``BUFx12`` behind it at the pin, and at the top it keeps the ``ICGx8DC``
-alone. On release 1.0 the gates moved the partition's macro pins by -1.5 to
-+18.2 ps and the top's by -44.7 to +4.6 ps at the tree stage, and left every
-macro read-data path with 22 ps or more (run 021).
+would. At both levels the builder then sizes the gate down to an ``ICGx1`` or
+``ICGx2`` and puts a ``BUFx12`` behind it at the pin (run 022). On release 1.0
+the gates moved the partition's macro pins by -1.5 to +18.2 ps and the top's by
+-44.7 to +4.6 ps at the tree stage, and left every macro read-data path with
+22 ps or more (run 021).
 
 After the tree the flow sets ``clock_tree_built``, reads the constraints again,
 so that the port budgets count from the mean arrival of the built tree,
 repairs setup and hold and legalizes. After detailed routing the router repairs
 timing again on the extracted wires, aiming at 5 ps of setup (20 ps at the top)
-and 15 ps of hold, because sign-off extracts with another engine.
+and 15 ps of hold, because sign-off extracts with another engine. It then
+takes out the hold buffers on the ports' paths through which every path keeps
+15 ps more hold than the level's hold margin (25 ps in the partition, 20 ps at
+the top), pads hold again on the routed wires to that margin and repairs once
+more. Hold repair after the tree pads for clock and wire delays that routing
+changes, and on the top's TSV outputs and the partition's scan inputs the
+surplus cost the other level its setup (run 022).
 
 Every boundary path between the top and a partition is one cycle from register
 to register. The partition's constraints take the share of each path that lies
