@@ -101,9 +101,10 @@ puts "trim_hold_buffers: [llength $names] of [dict size $chain_buffers] buffers 
 # Take them out, pad hold again and route the changed nets
 # Hold repair acts on every end under its margin, so the margin stays under
 # the worst hold that the routed design holds now, and the trimmed paths are
-# the only ones padded.
+# the only ones padded. It stays at 0 or above, so that an end that misses
+# hold is padded too.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set pad_margin [expr {min($trim_margin, floor($worst_hold))}]
+set pad_margin [expr {max(0.0, min($trim_margin, floor($worst_hold)))}]
 puts "trim_hold_buffers: hold padded again to $pad_margin ps, under the routed worst of [format %.1f $worst_hold] ps"
 if {[llength $names] > 0} {
     follow_edits
