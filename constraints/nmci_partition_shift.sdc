@@ -31,5 +31,11 @@ set budget [expr {0.3 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$ck_outside -max $budget $inputs
 set_input_delay {*}$ck_outside -min 0 $inputs
+# act_grant leaves the top's arbiter register through its grant logic in
+# shift as in functional mode, so it keeps the functional minimum delay of
+# 30 ps (physical design chapter, port budgets). The grant input shares its
+# register with the issue loop, where repair cannot pad hold without breaking
+# setup; the top's timing on this level's views checks the real minimum.
+set_input_delay {*}$ck_outside -min 30 [get_ports act_grant*]
 set_output_delay {*}$ck_outside -max $budget [all_outputs]
 set_output_delay {*}$ck_outside -min 0 [all_outputs]
