@@ -412,7 +412,7 @@ launching register to the pin, and an output delay the part that it needs
 from the pin to its capturing register. Both count from the mean arrival of
 the block's clock at its registers. The table gives the maximum delays of
 ``constraints/*_func.sdc`` and ``constraints/*_shift.sdc`` with their share of
-the period. Every minimum delay is 0 but that of ``act_grant``. Every input
+the period. Every minimum delay is 0 but that of ``act_grant``, 30 ps in both modes. Every input
 is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output with a 5 fF
 load, so a weaker driver or a larger load needs its own check. Balance the
 clock of your registers at these ports to the block's registers, whose
@@ -540,7 +540,7 @@ insertion delay the Liberty views carry.
      - ``ck``
      - every input but ``ck``, every output
      - in, out
-     - 3,000 ps, 30%
+     - 3,000 ps, 30%; ``act_grant`` minimum 30 ps
 
 The top's budgets are the limits of the specification, which its sign-off
 configuration holds as well. The partition's budgets are the share of each

@@ -357,6 +357,11 @@ input feeds the token register, whose other input comes from the issue loop,
 so repair could not pad the grant's hold without breaking setup, and flat
 timing across both levels gave that path 124 ps of hold at the fast corner
 (run 007). The top's timing on the partition's views checks the minimum.
+The grant leaves the same register in scan shift, so the shift constraints
+give it the same minimum. With a minimum of 0 there, the hold trim after
+routing left shift-mode hold 8.1 ps short at the fast corner (run 022), and
+padding it in the flow took the loop's setup from 19.0 to 5.5 ps and still
+left only 1.3 ps of hold (run 023).
 
 Every other input has a minimum delay of 0, and every port has a BUFx4 driver and a 5 fF load. The top's own ports take the budgets of the
 specification's limits, and in scan shift every port takes 30% of the 10 ns
