@@ -153,6 +153,9 @@ class Level:
         self.contended = {}
         self.flops = set()
         self.drivers = {}
+        # Every cell and partition input pin on each net, to prove that a
+        # scan input reaches nothing but scan data inputs
+        self.sinks = {}
         for port, direction in module.directions.items():
             if direction == "input":
                 for bit in self.port_bits(port):
@@ -163,6 +166,9 @@ class Level:
                 if pin in OUTPUT_PINS or (cell in partitions and partitions[cell].directions.get(pin) == "output"):
                     for net in nets:
                         self.drivers.setdefault(net, []).append(f"{cell} {name}")
+                else:
+                    for offset, net in enumerate(nets):
+                        self.sinks.setdefault(net, []).append((cell, name, pin, offset))
             if SCAN_FLOP.match(cell):
                 self.flops.add(name)
                 self.add_load(bits.get("SI"), ("flop", name, 0))
@@ -226,6 +232,35 @@ class Level:
         return found
 
 
+def check_head(level, chain, partitions):
+    # The functional constraints give paths from a scan input ten cycles,
+    # because in functional mode scan_en is 0 and every scan flop takes D.
+    # That holds only while the scan input reaches nothing but scan data
+    # inputs (SI), a partition's scan input, or buffers and inverters on the
+    # way to them.
+    module = level.module.name
+    pending = [f"scan_in[{chain}]"]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, name, pin, offset in level.sinks.get(net, []):
+            if SCAN_FLOP.match(cell) and pin == "SI":
+                continue
+            if cell in partitions and pin == "scan_in":
+                continue
+            if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                continue
+            fail(f"{module} scan_in[{chain}] reaches {cell} {name} pin {pin}, which is no scan data input, "
+                 f"so the paths from it are not shift paths alone")
+        for kind, target, inverted in level.loads.get(net, []):
+            if kind == "gate" and target is not None:
+                pending.append(target)
+    return True
+
+
 def trace(level, chain, partition_chains):
     module = level.module.name
     net = f"scan_in[{chain}]"
@@ -269,7 +304,10 @@ def trace(level, chain, partition_chains):
         return length, inversions + parity, own
 
 
-def trace_all(level, count, partition_chains):
+def trace_all(level, count, partition_chains, partitions=None):
+    for chain in range(count):
+        check_head(level, chain, partitions or {})
+    print(f"scan_chains: each of the {count} scan inputs of {level.module.name} reaches only scan data inputs")
     results = [trace(level, chain, partition_chains) for chain in range(count)]
 
     # Every scan flop must sit on a chain
@@ -336,7 +374,7 @@ def main():
 
     level = Level(modules[arguments.top], partitions)
     levels.append(level)
-    results = trace_all(level, arguments.chains, partition_chains)
+    results = trace_all(level, arguments.chains, partition_chains, partitions)
 
     # Report nets of the chains with more than one driver; the simulation shows their effect
     for traced in levels:
