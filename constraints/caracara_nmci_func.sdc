@@ -30,9 +30,8 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep the hold check of those paths at the launching edge
     set_multicycle_path -hold 9 -from [get_ports scan_en]
-    # scan_in and scan_out keep one cycle and their port budgets, as sign-off
-    # times them in functional mode, where their paths through the scan flops'
-    # data inputs still stand.
+    # scan_out keeps one cycle and its port budget; scan_in's paths take ten
+    # cycles in every mode, below.
     # Drop hold from scan_en to tsv_cmd, whose gates only force empty slots in shift.
     # Sign-off holds scan_en constant in every mode, and the scan shift simulation
     # checks that tsv_cmd stays empty while scan_en is high.
@@ -78,6 +77,16 @@ set_input_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports {scan_e
 set_input_delay {*}$ck_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports scan_out*]
 set_output_delay {*}$ck_outside -min 0 [get_ports scan_out*]
+# Give paths from scan_in ten cycles, as in scan shift, since only shifting
+# captures them: each scan_in port reaches nothing but the scan data inputs
+# (SI) of scan flops, through buffers, at this level and in the partitions
+# (the scan chain trace of 'make scan-shift' fails otherwise), and in
+# functional mode scan_en is 0, so every scan flop takes D. The ports stand on
+# the east edge, and the chains of scan_in[0] to [3] start in the westmost
+# partition, about 510 um away (run 023).
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+# Keep the hold check of those paths at the launching edge
+set_multicycle_path -hold 9 -from [get_ports scan_in*]
 
 # Asynchronous resets
 # Bound rst_n by one ck period, since it only feeds the first stage of a two-flop synchronizer

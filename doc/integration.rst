@@ -401,7 +401,10 @@ section Scan shift simulation).
 constant in each. The layout gives every path from ``scan_en`` ten ``ck``
 cycles, as in scan shift, so change it only with ten cycles to spare before
 the clock edge that must see it. ``scan_in`` and ``scan_out`` keep their
-budgets of 30% of the period in both modes (see Port budgets). The physical
+budgets of 30% of the period in both modes (see Port budgets). At the top,
+paths from ``scan_in`` take ten ``ck`` cycles in ``func`` as well, since each
+``scan_in`` port reaches only scan data inputs and ``scan_en`` is low there:
+drive ``scan_in`` for shifting only. The physical
 design chapter, section Scan, describes the insertion and stitching.
 
 Port budgets
@@ -462,7 +465,7 @@ insertion delay the Liberty views carry.
      - ``ck``
      - ``scan_en``, ``scan_in``
      - in
-     - 273 ps, 30%
+     - 273 ps, 30%; paths from ``scan_in`` take ten cycles
    * -
      - ``ck``
      - ``scan_out``

@@ -378,11 +378,24 @@ these has a hold check.
 In functional mode ``scan_en`` is held low by case analysis. The layout flow
 leaves it free instead, so that repair sees the shift paths from flop to flop
 and fixes their hold, and gives the paths from ``scan_en`` ten cycles, as in
-scan shift. ``scan_in`` and ``scan_out`` keep one cycle and their budgets of
-30% of the period in the flow, as sign-off times them in functional mode: the
-paths through the scan flops' data inputs stand whatever ``scan_en`` holds.
-With ten cycles in the flow, the top's chains from its east-edge scan ports to
-the partitions at the west missed by up to 516 ps at sign-off (run 011).
+scan shift. ``scan_in`` and ``scan_out`` keep their budgets of 30% of the
+period, as sign-off times them in functional mode: the paths through the scan
+flops' data inputs stand whatever ``scan_en`` holds. With ten cycles in the
+flow alone, the top's chains from its east-edge scan ports to the partitions
+at the west missed by up to 516 ps at sign-off (run 011).
+
+At the top, the paths from ``scan_in`` take ten cycles in the flow and in
+sign-off alike. Only scan shift captures them: each ``scan_in`` port reaches
+nothing but scan data inputs (SI), through buffers, at the top and in the
+partitions, which the scan chain trace of ``make scan-shift`` checks on the
+final netlists and fails otherwise, and in functional mode ``scan_en`` is 0,
+so every scan flop takes D. Their hold check stays at the launching edge.
+With one cycle, ``scan_in[1]`` missed setup by 8.1 ps at sign-off on its
+510 um from the east edge to ``u_partition0`` (run 022), after the hold
+padding of the partitions' scan inputs grew with the macro clock gating. The
+partition keeps one cycle on its own scan inputs, which meet it with 290 ps
+to spare. ``scan_out`` keeps one cycle at both levels, since its last flop's
+output is a functional register's too.
 
 Every partition output has a slew limit of 150 ps in the partition's flow
 constraints, so that repair puts its last buffer near the pin. The top reads
