@@ -9,6 +9,8 @@ import sys
 
 TOLERANCE = 0.005          # totals against report.json
 MATCH = 0.01               # the macro access part against a Liberty sum
+# Clock ports named on the command line, for runs without clock periods
+CLOCK_PORTS = []
 DEFAULT_MACRO_MW = 2.0     # power.macro_mw in signoff/*.limits.toml
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
@@ -420,6 +422,9 @@ class Level:
         """Toggle rate of the fastest clock port (two edges a cycle)."""
         clocks = [key[len("period_"):-len("_ns")] for key in self.figures
                   if key.startswith("period_") and key.endswith("_ns") and key != "period_ns"]
+        if not clocks and CLOCK_PORTS:
+            # A run of the power checks alone records no clock periods
+            clocks = list(CLOCK_PORTS)
         rates = [(self.ports[name][0], name) for name in clocks if name in self.ports]
         if not rates:
             raise Failure(f"{self.folder}: no activity for the clock ports {clocks}")
@@ -934,8 +939,11 @@ def main():
     parser.add_argument("--macro-mw", type=float, default=DEFAULT_MACRO_MW,
                         help="IR allowance the drop check adds to each memory macro, in mW (power.macro_mw)")
     parser.add_argument("--partition", help="the hardened partition's run folder, if not the folder's sibling")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="a clock port, for a run of the power checks alone, which records no clock periods")
     args = parser.parse_args()
     try:
+        CLOCK_PORTS.extend(args.clock)
         level = Level(args.folder, args.macro_mw, args.partition)
         base = Level(args.baseline, args.macro_mw, None) if args.baseline else None
         for item in [level] + ([base] if base else []):
