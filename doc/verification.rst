@@ -679,7 +679,15 @@ First ``scripts/scan_chains.py`` traces each chain from ``scan_in[k]`` to
 chains of the partitions, whose own netlist is read for all four instances.
 It prints the length and the number of inversions of every chain and writes
 them to a table for the testbench. It fails on a chain that forks, loops,
-breaks or ends on another port, and on a scan flop that is on no chain. It warns
+breaks or ends on another port, and on a scan flop that is on no chain.
+Before tracing, it walks each ``scan_in`` port's net through buffers,
+inverters and assigns and fails if the port reaches any pin but a scan flop's
+``SI`` or a partition's ``scan_in``. That is the proof behind the top's
+constraint that gives paths from ``scan_in`` ten cycles in every mode: with
+``scan_en`` at 0 every scan flop takes D, so no functional cycle captures a
+scan input. It was seen to fail on a copy of the partition's final netlist
+with a NAND2 on the ``scan_in[2]`` buffer's output, and on a copy of the top's
+with a flop's D on ``scan_in[1]``, naming the pin each time (run 023). It warns
 of a chain net with more than one driver. The chains are then compared flop by
 flop with the stitching report ``scan_chains.txt`` in the flow's reports.
 
