@@ -59,7 +59,16 @@ name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0, 30]
 
-# Every port in scan shift, against the 10 ns shift clock
+# The grant keeps its functional minimum delay in scan shift: it leaves the
+# top's arbiter register through its grant logic in both modes, and the top's
+# timing on this level's views checks the real path (physical design chapter,
+# port budgets)
+[[timing.port]]
+name = ["act_grant*"]
+modes = ["shift"]
+input_ns = [0.030, 3.0]
+
+# Every other port in scan shift, against the 10 ns shift clock
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
