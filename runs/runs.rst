@@ -496,6 +496,32 @@ utilization is measured as the floorplan check measures it.
      - not measured
      - 70%, then 68%
      - not measured
+   * - 023 partition
+     - 2026-12-22
+     - partition
+     - synthesis of e7d727f, 93,309 cells
+     - routed, whole sign-off, FAIL (sdc budget)
+     - +15.8
+     - 0
+     - +20.7
+     - 13
+     - 0
+     - 14,436
+     - 69.6%
+     - 12.1%
+   * - 023 top
+     - 2026-12-22
+     - top
+     - synthesis of e7d727f, 14,683 cells
+     - routed, whole sign-off, stopped unfinished
+     - +36.9
+     - 0
+     - +19.6
+     - 353
+     - 0
+     - 3,640
+     - 29.7%
+     - 25.7%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -532,3 +558,11 @@ Run 022 is ``make signoff`` from a fresh checkout of commit a9ba8e3 with the
 gated macro clocks at both levels: both levels built and checked, the partition
 at 63.1 mW and the top at 274.8 mW, but each fails one slack item in sign-off.
 Its pictures are ``022_*_final.png``.
+Run 023 is ``make signoff`` from a fresh checkout of commit e7d727f, after the
+fixes for run 022's two slack items: both levels' slack passes at sign-off, the
+partition at 63.1 mW and the top at 275.1 mW, but the partition's whole run
+fails its ``sdc`` check on the new shift budget of ``act_grant``, which commit
+ed30820 then allows. Its busy-activity runs, item breakdown and pictures
+``023_*_final.png`` are in ``023_release_1_1.rst``. Its figures were not
+recorded in ``signoff.csv``, which keeps those of release 1.0 until release
+1.1 is built.
