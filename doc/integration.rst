@@ -202,6 +202,20 @@ is forced to empty slots, so host commands do not reach the stack during a
 shift. Shifting overwrites every flop on the chains, the configuration
 included, so assert both resets before functional traffic resumes.
 
+From release 1.1 every macro port, the 16 queue macros' of each partition and
+the 8 FIFO macros' of the top, takes its clock through a clock gate of its
+own, opened by that port's read or write enable, so a macro draws clock power
+only in a cycle that reads or writes through it. The gates take ``scan_en`` as
+their test enable: in ``shift`` every macro port is clocked in every cycle
+with the enables that the chains leave, so the macros' contents are undefined
+after a scan test. No reset clears them, and the reset clears the counts and
+pointers, so no word is read before it has been written again. At the
+workload a partition draws 63.1 mW against 156.1 mW in release 1.0, and the
+top 275.1 mW against 694.8 mW (run 023). The partition's Liberty views
+carry no power tables, so the top's power comes from the partition's own
+sign-off run; take the partition at 63.1 mW at the workload and 63.5 mW at
+its busiest bench run.
+
 Note that the 12 host delay stages have no reset. When ``scan_en`` falls, and
 after power-up, ``tsv_cmd`` carries what the stages hold until 12 cycles of
 ``host_cmd`` have passed through them. Keep the host idle (empty slots) for at
