@@ -105,8 +105,10 @@ Every other check passed, slack among them: hold in shift mode is now +30.7,
 hold at FF is a queue path, not the grant. The ``sdc`` item is the project's
 own budget for scan shift in ``signoff/nmci_partition.toml``, which gave every
 port a minimum of 0; commit ed30820 gives ``act_grant`` an entry of its own in
-shift, [0.030, 3.0] ns, as its functional entry has. An ``--only sdc`` run of the partition with that entry was
-started on these layouts and had not finished when this record was written.
+shift, [0.030, 3.0] ns, as its functional entry has. With that entry, ``make early`` on the placed partition
+passes sign-off's ``sdc`` check, 20 of 20 items, on the same constraints; an
+``--only sdc`` run on the routed layout was started and had not finished when
+this record was written, and no whole run has judged the entry yet.
 
 Top, the whole run, stopped unfinished more than 80 minutes in, with bench, mutants, drc and
 the constraint checks (sdc, constrained, exceptions, clocks) unfinished; its
