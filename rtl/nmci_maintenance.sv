@@ -30,6 +30,11 @@ module nmci_maintenance (
     localparam logic [1:0] TASK_RECLAIM = 2'd1;
     localparam logic [1:0] TASK_REFRESH = 2'd2;
 
+    // REFI's reset value, which the timer holds in the first cycle out of reset
+    // The partition's REFI register is reset at the same edge, so a reset of
+    // one cycle would still show the value programmed before it.
+    localparam logic [15:0] REFI_RESET = 16'd256;
+
     logic [15:0][1:0] bank_state;
     logic [15:0]      closing_done;
     logic [1:0]       task_kind;
@@ -154,7 +159,7 @@ module nmci_maintenance (
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            refresh_timer <= refi;
+            refresh_timer <= REFI_RESET;
             refresh_pointer <= 4'd15;
         end else begin
             refresh_timer <= refresh_step ? refi : refresh_timer - 16'd1;

@@ -143,6 +143,15 @@ module nmci_partition #(
         .land_drops         (land_drops)
     );
 
+    // The horizon rule's long spacings, registered as in the channel schedulers
+    logic ccdl_beyond;
+    logic wtrl_beyond;
+
+    always_ff @(posedge ck) begin
+        ccdl_beyond <= t_ccdl > 4'd9;
+        wtrl_beyond <= t_wtrl > 4'd9;
+    end
+
     // Staging, queue and reclaim flush of each pseudo-channel
     logic [31:0]  window_count;
     logic [15:0]  offer_valid;
@@ -183,6 +192,8 @@ module nmci_partition #(
             .lend            (lend[16*l +: 16]),
             .reclaiming      (reclaiming[16*l +: 16]),
             .accepting       (accepting[l]),
+            .ccdl_beyond     (ccdl_beyond),
+            .wtrl_beyond     (wtrl_beyond),
             .leave_count     (leave_count),
             .credit_return   (credit_return[2*l +: 2]),
             .backlog_count   (backlog_count),

@@ -223,6 +223,14 @@ module nmci_partition_regs (
         end
     end
 
+    // No micro-op can open a bank while UOP_FAW_SHARE is 0, so no pseudo-channel
+    // accepts micro-ops then: they are dropped and counted rather than held.
+    logic share_on;
+    logic share_on_next;
+
+    assign share_on = uop_faw_share != 2'd0;
+    assign share_on_next = timing_write[3] ? wdata_q[9:8] != 2'd0 : share_on;
+
     // Pseudo-channel registers
     logic [7:0]       enable;
     logic [7:0]       contract_error;
@@ -283,7 +291,7 @@ module nmci_partition_regs (
                 enable[l] <= enable_next;
                 contract_error[l] <= error_next;
                 overdue[l] <= refresh_overdue[l] || (overdue[l] && !(status_write && wdata_q[1]));
-                pc_accepting[l] <= enable_next && !error_next;
+                pc_accepting[l] <= enable_next && !error_next && share_on_next;
             end
         end
 
@@ -311,7 +319,7 @@ module nmci_partition_regs (
         assign dropped[l] = dropped_q;
     end
 
-    assign accepting = enable & ~contract_error;
+    assign accepting = enable & ~contract_error & {8{share_on}};
 
     // Select the read value
     logic [31:0] read_value;

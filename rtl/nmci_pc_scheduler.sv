@@ -351,8 +351,8 @@ module nmci_pc_scheduler #(
     // Otherwise younger columns in the other direction could keep the oldest
     // one out for good. The oldest has no older candidate of its bank, so it is
     // eligible while its bank is usable and the pseudo-channel accepts. A
-    // column that the horizon rule forbids holds nothing back, because it can
-    // stay illegal for as long as the lent banks stay as they are.
+    // column that the horizon rule forbids holds nothing back, because its
+    // candidate is dropped at the end of the cycle.
     logic [CANDIDATES-1:0] oldest;
     logic [CANDIDATES-1:0] horizon_ok;
     logic [CANDIDATES-1:0] held_back;
@@ -555,10 +555,14 @@ module nmci_pc_scheduler #(
 
     assign precharge_blocking = pick_activate | (pick_read & rtp_long) | (pick_write & wr_long);
 
-    // Drop the candidates whose bank is not lent or is RECLAIMING, or whose pseudo-channel stops
+    // Drop the candidates whose bank is not lent or is RECLAIMING, whose column
+    // the horizon rule forbids, or whose pseudo-channel stops
+    // A column that the horizon rule forbids stays illegal for as long as the
+    // LEND bits and the timing registers stay, so its candidate is dropped
+    // whatever its next command, rather than held.
     logic [CANDIDATES-1:0] drop;
 
-    assign drop = valid & (~lent_now | {CANDIDATES{~accepting}});
+    assign drop = valid & (~lent_now | ~horizon_ok | {CANDIDATES{~accepting}});
 
     // Precompute the next state of each candidate for every outcome
     // The outcomes are: nothing issued, maintenance issued, the candidate

@@ -12,6 +12,8 @@ module nmci_uop_queue #(
     input  logic [15:0] lend,
     input  logic [15:0] reclaiming,
     input  logic        accepting,
+    input  logic        ccdl_beyond,
+    input  logic        wtrl_beyond,
     output logic [1:0]  leave_count,
     output logic [1:0]  credit_return,
     output logic [7:0]  backlog_count,
@@ -232,14 +234,25 @@ module nmci_uop_queue #(
                     | ({27{second_even}} & even_read_data[26:0]);
     assign offer_entry = offer;
 
-    // Drop offered entries for banks not lent or RECLAIMING, or while not accepting
-    // The masks are combined from registers, and the late bank of the entry selects last.
+    // Drop offered entries for banks not lent or RECLAIMING, for columns that the
+    // horizon rule forbids, or while not accepting
+    // The masks are combined from registers, and the late bank and write bit of
+    // the entry select last. Beyond the horizon a column needs its whole bank
+    // group lent: reads while tCCDL is above 9, writes also while tWTRL is.
     logic [15:0] bank_kept;
+    logic [3:0]  group_lent;
+    logic [15:0] read_kept;
+    logic [15:0] write_kept;
     logic [1:0]  keep;
 
     assign bank_kept = lend & ~reclaiming;
-    assign keep[0] = accepting && bank_kept[offer[0][4:1]];
-    assign keep[1] = accepting && bank_kept[offer[1][4:1]];
+    for (genvar g = 0; g < 4; g++) begin : g_group
+        assign group_lent[g] = &lend[4*g +: 4];
+        assign read_kept[4*g +: 4] = bank_kept[4*g +: 4] & {4{~ccdl_beyond | group_lent[g]}};
+        assign write_kept[4*g +: 4] = bank_kept[4*g +: 4] & {4{~(ccdl_beyond | wtrl_beyond) | group_lent[g]}};
+    end
+    assign keep[0] = accepting && (offer[0][0] ? write_kept[offer[0][4:1]] : read_kept[offer[0][4:1]]);
+    assign keep[1] = accepting && (offer[1][0] ? write_kept[offer[1][4:1]] : read_kept[offer[1][4:1]]);
     assign offer_valid = offered & keep;
     assign offer_drops = {1'b0, offered[0] && !keep[0]} + {1'b0, offered[1] && !keep[1]};
 
