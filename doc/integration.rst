@@ -264,8 +264,12 @@ of ``rst_n`` (edge Y when it falls, edge X when it rises):
      - Event
    * - Y+2
      - The top is in reset. ``link_ready`` is low, the activate budget grants
-       nothing, and AHB transfers performed from this cycle get ERROR, as do
-       partition and timing-register accesses performed from Y-1. A micro-op
+       nothing, and AHB transfers performed from this cycle get ERROR with read
+       data 0. So do earlier transfers whose answer the slave has not yet
+       taken: a top-register access performed from Y-6 and a partition or
+       timing-register access from Y-9, and from Y-11 and Y-14 depending on
+       the phase of the clocks (``hclk`` at 4 ns). A write answered ERROR
+       there may have taken effect before the reset cleared it. A micro-op
        ``ACT`` can still be decided in Y+2 and Y+3 with a token granted
        before.
    * - Y+4
@@ -621,11 +625,16 @@ start the compute units.
 After a ``ck`` reset, and after any timing-register write, wait 256 ``ck``
 cycles before the next ``LEND`` write. With the reset ``tWTRL`` of 12, above
 the horizon, micro-op writes go only to bank groups that are lent whole, so
-lend whole groups to units that write. ``UOP_FAW_SHARE`` of 0 stops every
-micro-op ``ACT``.
+lend whole groups to units that write. A write to a group that is not lent
+whole is dropped and counted. ``UOP_FAW_SHARE`` of 0 stops every micro-op
+``ACT``, so the pseudo-channels drop every micro-op while it is 0, and
+``TOKENS`` of 0 holds every micro-op that needs an ``ACT`` until you raise
+it.
 
 To take banks back, stop the compute units, clear the ``LEND`` bits and poll
-``LEND_IDLE``. When it reads 1 for a bank, the bank is precharged and
+``LEND_IDLE``, with ``TOKENS`` above 0. You can take back part of a bank
+group: its queued writes, which then break the horizon rule, are dropped and
+counted. When it reads 1 for a bank, the bank is precharged and
 refreshed, every timing has expired, and every micro-op for it that a link
 accepted before the clear has been dropped. Then tell the host.
 
@@ -654,7 +663,8 @@ counted, never held. A full queue holds back its link until it drains.
 
 Micro-ops to one bank execute in the order the block accepted them. There is
 no completion signal, so a compute unit that needs its read data tracks the
-command on ``tsv_cmd`` or its own latency bound. On an idle pseudo-channel
+command on ``tsv_cmd`` or its own latency bound. An idle pseudo-channel has no
+host command and no other micro-op, and its refresh walk runs. On an idle pseudo-channel
 with an empty FIFO, a micro-op's ``ACT`` leaves on ``tsv_cmd`` at most 10
 cycles after its transfer (specification, section Latency and throughput).
 The word format is given in the interface chapter, section Micro-op link

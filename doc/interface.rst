@@ -260,7 +260,7 @@ from cycle R+3 of the write that sets its bit.
      - Check
    * - 1, 2
      - A command sampled in cycle n is judged by the ownership in force in
-       cycle n+1. After a write that sets a ``LEND`` bit in cycle R, no
+       cycle n+1. An ``ACT`` is judged by its first half. After a write that sets a ``LEND`` bit in cycle R, no
        command sampled in cycle R+2 or later may address the bank until its
        ``LEND_IDLE`` reads 1 again. Because R is not known to the host, stop
        the host before the write.
@@ -303,9 +303,13 @@ Software sequence
 To lend banks, stop the host from using them, write ``LEND``, and start the
 compute units. With the reset ``tWTRL`` of 12, above the horizon, micro-op
 writes go only to bank groups that are lent whole, so lend whole groups to units
-that write. ``UOP_FAW_SHARE`` of 0 stops every micro-op ``ACT``. The
-interleaver first precharges and refreshes each newly lent bank (the
-lend-start sequence) before any micro-op reaches it.
+that write. A micro-op that needs its whole group lent (see Write checks) is
+dropped and counted in ``DROPPED`` while a bank of its group is not lent.
+``UOP_FAW_SHARE`` of 0 stops every micro-op ``ACT``, so no
+pseudo-channel accepts micro-ops while it is 0. ``TOKENS`` of 0 holds every
+micro-op that needs an ``ACT`` until you raise it. The interleaver first
+precharges and refreshes each newly lent bank (the lend-start sequence) before
+any micro-op reaches it.
 
 The interleaver times each rule from a host command with the timing registers
 in force in the cycle before the command leaves on ``tsv_cmd``, so the
@@ -315,9 +319,12 @@ lend. After a ``ck`` reset, program the timing registers first. Before the next
 after any timing-register write.
 
 To reclaim banks, stop the compute units from posting micro-ops to them, clear
-their ``LEND`` bits, and poll ``LEND_IDLE``. When it reads 1 for a bank, the
-bank is precharged, refreshed, every timing has expired, and every micro-op for
-it that a link accepted before the clear has been dropped. Then tell the host.
+their ``LEND`` bits, and poll ``LEND_IDLE`` with ``TOKENS`` above 0. When it
+reads 1 for a bank, the bank is precharged, refreshed, every timing has
+expired, and every micro-op for it that a link accepted before the clear has
+been dropped. Then tell the host. You can reclaim part of a bank group, and
+while ``tCCDL`` or ``tWTRL`` is above 9 the queued columns that then need the
+whole group are dropped and counted.
 
 Flow control and ordering
 -------------------------
@@ -371,6 +378,13 @@ Cycle E is the cycle in which the register write in question takes effect.
        it decides. It points to pseudo-channel 0 after a ``ck`` reset. The
        second half of a micro-op ``ACT`` holds the row slot of its cycle for
        both pseudo-channels.
+   * - ``LEND`` clear in a group lent whole and queued columns
+     - While ``tCCDL`` is above 9 every queued ``RD`` and ``WR`` of the group,
+       and while ``tWTRL`` is above 9 every queued ``WR``, is dropped and
+       counted in ``DROPPED`` from cycle E, as a candidate, waiting entry or
+       landing entry, whatever its next command. The window and the links
+       keep moving, and ``LEND_IDLE`` of the cleared bank rises as for any
+       reclaim.
    * - Maintenance and micro-op on one pseudo-channel
      - Maintenance goes first, and no micro-op ``ACT`` is issued on the
        pseudo-channel while maintenance is pending.
@@ -394,7 +408,8 @@ Cycle E is the cycle in which the register write in question takes effect.
        E. Its candidates and every entry that lands from E on are dropped
        and counted in ``DROPPED``, and the crossbar drops its heads from E+1
        (``XBAR_DROPPED``). When ``ENABLE`` is set, the crossbar takes heads
-       from E+1 and drops those before.
+       from E+1 and drops those before. A ``FAW_REFRESH`` write that takes
+       ``UOP_FAW_SHARE`` to or from 0 acts in the same cycles.
    * - Register write and a hardware event on one counter or status bit
      - A new error sets its status bit even in the cycle it is cleared. A
        counter write clears the counter, and events in that cycle are lost.
@@ -435,10 +450,12 @@ Cycle E is the cycle in which the register write in question takes effect.
    * - AHB transfer and ``ck`` reset
      - A transfer performed in cycles Y+2 to X+1 (see Reset behaviour) gets
        ERROR and changes nothing. One performed in cycle X+2 or later is
-       served. A top register write performed before Y+2 takes effect and is
-       then reset with the rest of the configuration. A partition register
-       write performed in Y+1 would take effect in Y+4, when the partitions
-       are in reset, so it is lost.
+       served. A transfer performed before Y+2 whose answer the slave has not
+       taken when the top enters reset also gets ERROR with read data 0, from
+       cycle Y-6 (top register) or Y-9 (partition or timing register) on, and
+       from Y-11 or Y-14 depending on the phase of the clocks. A write among
+       them may have taken effect, and every write that took effect is then
+       reset with the rest of the configuration.
 
 Register map
 ------------
@@ -594,8 +611,9 @@ Pseudo-channel registers (offset within the pseudo-channel's 0x40 block)
      - 0
      - 15:0 micro-ops dropped inside the partition, saturating at 0xFFFF.
 
-A pseudo-channel *accepts* micro-ops while ``ENABLE`` is 1 and
-``CONTRACT_ERROR`` is 0. ``REFRESH_OVERDUE`` is a report only.
+A pseudo-channel *accepts* micro-ops while ``ENABLE`` is 1,
+``CONTRACT_ERROR`` is 0 and ``UOP_FAW_SHARE`` is above 0.
+``REFRESH_OVERDUE`` is a report only.
 
 Write checks
 
@@ -628,6 +646,7 @@ The limit of 9 is the legality horizon (see the specification, section
 Legality). ``tCCDL`` and ``tWTRL`` may reach 15. While ``tCCDL`` is above 9, a
 micro-op ``RD`` or ``WR`` is issued only where all four banks of its bank group
 are lent, and while ``tWTRL`` is above 9 the same holds for a micro-op ``WR``.
+Such a micro-op is dropped and counted where its group is not lent whole.
 
 Register access timing
 ----------------------
@@ -673,12 +692,25 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
    * - Start of ``ck`` reset
      - The top is in reset from cycle Y+2 and the partitions from cycle Y+4.
        ``link_ready`` is low from cycle Y+2, and every AHB transfer performed
-       from cycle Y+2 gets ERROR. A partition or timing-register access
-       performed in cycle Y-1, Y or Y+1 also gets ERROR with read data 0,
-       because its answer would come after the top has entered reset. A write
-       among them can still take effect in the partitions, and is lost with
-       the rest of the configuration when they enter reset in cycle Y+4. The
-       activate budget grants nothing from cycle Y+2.
+       from cycle Y+2 gets ERROR. So does, with read data 0, every earlier
+       transfer whose answer the slave has not yet taken when the top enters
+       reset, because the top overwrites the held answer with ERROR in every
+       reset cycle and the slave takes an answer on the third ``hclk`` edge
+       after the acknowledge. With ``hclk`` at 4 ns and ``ck`` at 909 ps, an
+       access performed in cycle R gets ERROR as follows, depending on the
+       phase of the two clocks:
+
+       ========================  ===============  ===============
+       Access                    Can from cycle   Always from
+       ========================  ===============  ===============
+       Top register              Y-11             Y-6
+       Partition or timing       Y-14             Y-9
+       ========================  ===============  ===============
+
+       A write answered ERROR in this window may have taken effect before the
+       reset cleared it with the rest of the configuration, so redo it after
+       the reset as you would any other. The activate budget grants nothing
+       from cycle Y+2.
        A micro-op ``ACT`` can still be decided in cycles Y+2 and Y+3 with a
        token granted before, and other micro-op commands until the partitions
        enter reset. ``tsv_cmd`` therefore carries micro-op commands up to
@@ -718,8 +750,11 @@ samples it high. For ``hresetn``, edges Z and W are the same ``hclk`` edges.
        is abandoned, and its write may or may not have taken effect.
    * - ``hclk`` domain in reset
      - Only the slave and its half of the handshake are reset. The
-       configuration and the micro-op traffic carry on, and no access is
-       performed that no transfer asked for. From ``hclk`` cycle Z+2 to W+1
+       configuration and the micro-op traffic carry on. The only access
+       performed that no transfer asked for is one read of ``ID``, after an
+       ``hresetn`` that follows an odd number of transfers, because the
+       slave's request toggle returns to 0 while the acknowledge toggle stays
+       1. It changes nothing and its answer is not returned. From ``hclk`` cycle Z+2 to W+1
        the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and
        ignores every address phase, so a transfer started then ends at once
        with OKAY and is not performed. ``ahb_hrdata`` reads 0 from cycle Z+2

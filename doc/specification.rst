@@ -60,7 +60,8 @@ Crossbar
    takes the heads for p in link order starting at the rotating pointer
    ``rr[p]``, as long as p's credit count allows, and sets ``rr[p]`` to one
    past the last link taken. A taken head is removed. A head that was not taken
-   stays, and its link gives nothing else in that cycle.
+   stays, and its link gives nothing else in that cycle. ``rr[p]`` is 0 after a
+   ``ck`` reset.
 
 Credits
    A credit is one slot of the partition's input staging, four per
@@ -97,7 +98,8 @@ Queue and window
       the window at the end of cycle t (the bypass), so that at most two
       entries land in one cycle.
    4. Of the remaining S entries, up to ``2 - b`` are written into Q at the end
-      of cycle t, while Q has room.
+      of cycle t, while Q has room (128 less its count at the start of cycle t, as
+      the reads of cycle t free none of it).
    5. ``credit_return`` in cycle t+1 is the number that left S in cycle t.
 
    At the end of cycle t the window is rebuilt in age order: the candidates
@@ -113,10 +115,10 @@ Queue and window
    holds more than two entries.
 
    An entry *lands* when it enters the window, as a candidate or a waiting
-   entry. An entry whose bank is not lent, or whose pseudo-channel is not
-   accepting, in the cycle it lands is dropped instead and counted in
-   ``DROPPED``. A waiting entry is dropped under the same conditions as a
-   candidate (see Issue).
+   entry. An entry whose bank is not lent, whose ``RD`` or ``WR`` legality
+   rule 4 forbids, or whose pseudo-channel is not accepting, in the cycle it
+   lands is dropped instead and counted in ``DROPPED``. A waiting entry is
+   dropped under the same conditions as a candidate (see Issue).
 
 Bank state
 ----------
@@ -207,7 +209,8 @@ it is X, and from its first half when it is Y.
      - at most ``UOP_FAW_SHARE`` second halves in any ``tFAW`` cycles
 
 Pseudo-channels are independent of each other; the two of a channel share only
-its slots. ``RDA`` and ``WRA`` count as ``RD`` and ``WR``.
+its slots. ``RDA`` and ``WRA`` count as ``RD`` and ``WR``. ``PREA`` counts as a
+``PRE`` to every bank of its pseudo-channel.
 
 Legality
 --------
@@ -234,6 +237,12 @@ command to a later host command within 9 cycles, except ``tCCDL`` and
 ``tWTRL``, which rule 4 covers: with the whole bank group lent, no host command
 can be in that group. A rule between host commands alone is the host's concern
 (host contract, rule 5).
+
+A column that rule 4 forbids stays illegal for as long as the ``LEND`` bits and
+the timing registers stay as they are. A micro-op whose ``RD`` or ``WR`` rule 4
+forbids is therefore dropped rather than held, whatever its next command, so
+that clearing one ``LEND`` bit of a group that was lent whole drops the
+group's queued columns instead of stopping the pseudo-channel (see Issue).
 
 Ownership of banks
 ------------------
@@ -290,13 +299,14 @@ then clears its bank's due flag.
 Refresh walks the 16 banks of the pseudo-channel, one bank every ``REFI``
 cycles, so that each lent bank is refreshed once in every ``16*REFI`` cycles
 (the DRAM's refresh interval) however many banks are lent. The refresh timer
-holds ``REFI`` in the first cycle out of reset and the refresh pointer holds
-bank 15. In each cycle in which the timer holds 1, it reloads ``REFI`` (as then
-in force) and the pointer moves to the next bank; otherwise the timer counts
-down. When the pointer moves onto a bank that is ``LENT`` in that cycle, the
+holds 256, the reset value of ``REFI``, in the first cycle out of reset, even
+after a reset of one cycle, and the refresh pointer holds bank 15. In each
+cycle in which the timer holds 1, it reloads ``REFI`` (as then in force) and
+the pointer moves to the next bank; otherwise the timer counts down. When the pointer moves onto a bank that is ``LENT`` in that cycle, the
 bank's refresh becomes due at the end of the cycle. If it is still due then,
 ``REFRESH_OVERDUE`` is set instead, because the bank has gone a whole interval
-without refresh. A bank that leaves ``LENT`` loses its due flag, since its
+without refresh. A refresh ``REFPB`` decided in that cycle counts, so the bank
+is due again and ``REFRESH_OVERDUE`` is not set. A bank that leaves ``LENT`` loses its due flag, since its
 reclaim sends a ``REFPB`` of its own.
 
 Maintenance is *pending* while a task is running or one could be picked.
@@ -325,11 +335,10 @@ candidate (also after an empty window, or after the previous oldest left or
 was dropped) and rises by one in each later cycle, up to 16. With the window
 empty there is no age. Once the oldest candidate's age is 16, and it is
 eligible with a column command as its next command that legality rule 4
-allows, every younger candidate's column command is held back. Rule 4 is left
-out because a column that it forbids stays illegal for as long as the lent
-banks and the timing registers stay as they are, and holding the younger
-columns back behind it would stop the pseudo-channel. The oldest column then waits only for its own
-rules, and a candidate is the oldest for at most 16 cycles plus those rules.
+allows, every younger candidate's column command is held back. A candidate
+whose column rule 4 forbids holds nothing back, because it is dropped at the
+end of the cycle. The oldest column then waits only for its own rules, and a
+candidate is the oldest for at most 16 cycles plus those rules.
 Per-bank order is kept, because a candidate with an older candidate of the
 same bank is never eligible.
 
@@ -340,8 +349,17 @@ starts at pseudo-channel 0 after reset. The loser issues nothing. If the two
 choices are for different slots, both issue.
 
 A candidate leaves the window when its ``RD`` or ``WR`` is decided. At the end of
-every cycle, the candidates whose bank is not lent or is ``RECLAIMING``, or whose
-pseudo-channel does not accept, are dropped and counted in ``DROPPED``.
+every cycle, the candidates whose bank is not lent or is ``RECLAIMING``, whose
+``RD`` or ``WR`` legality rule 4 forbids, or whose pseudo-channel does not
+accept, are dropped and counted in ``DROPPED``. Every candidate therefore
+either issues its column command or is dropped, except while ``TOKENS`` is 0,
+when a candidate that needs an ``ACT`` waits for a token (see Activate budget).
+
+A pseudo-channel *accepts* micro-ops while its ``ENABLE`` is 1, its
+``CONTRACT_ERROR`` is 0 and ``UOP_FAW_SHARE`` is above 0. With
+``UOP_FAW_SHARE`` of 0 no micro-op ``ACT`` is legal, so no micro-op could
+open a lent bank after its lend-start, and the pseudo-channels drop their
+micro-ops instead of holding them.
 
 Activate budget
 ---------------
@@ -352,15 +370,18 @@ reset and wraps after ``PERIOD - 1``. In a cycle with phase 0, the bucket is
 loaded with ``TOKENS`` and ``budget_expire`` is high. The bucket holds
 ``TOKENS`` during the phase-0 cycle, and that cycle's grant takes from the
 loaded bucket, so that a token left from the previous period is never granted
-into the new one.
+into the new one. ``TOKENS`` of 0 grants nothing, so candidates that need an
+``ACT`` wait, and the queue and any reclaim flush behind them, until software
+raises it.
 
 A pseudo-channel's request register is set at the end of cycle t when it holds
 no token, receives no grant in cycle t, accepts micro-ops, has no pending
 maintenance, and has an eligible candidate whose next command is ``ACT`` and
 which the same-bank rules and the ``tFAW`` share allow in output cycle t+1.
 In each cycle, if the bucket is not empty, the arbiter grants the first
-requesting pseudo-channel at or after its pointer (0 to 31, cyclic), moves the
-pointer past it, and empties one token from the bucket. A pseudo-channel holds
+requesting pseudo-channel at or after its pointer (0 to 31, cyclic, and 0
+after a ``ck`` reset), moves the pointer past it, and empties one token from
+the bucket. A pseudo-channel holds
 at most one token:
 
 ``token(t+1) = grant(t) or (token(t) and not ACT decided in t and not budget_expire(t))``
@@ -408,7 +429,7 @@ micro-op that the links accepted before the clear:
    count of every link, including cycle R, and marks the pseudo-channel
    written. A later ``LEND`` write to any pseudo-channel replaces the record.
 2. In the first cycle u in which every link has removed at least its recorded
-   count, the marked pseudo-channels are unmarked, and their
+   count, counting the words removed in cycle u, the marked pseudo-channels are unmarked, and their
    ``ingress_flushed`` bits are high in cycle u+3.
 3. Every ``LEND`` write restarts the pseudo-channel's flush. At the end of the
    cycle before the write takes effect, the partition sets the flush flag and
@@ -423,7 +444,10 @@ micro-op that the links accepted before the clear:
 
 With the flush restarted by each write, a bank stays ``RECLAIMING`` until every
 micro-op for it that a link accepted before the clear has landed, so every such
-micro-op is dropped even when the bank is lent again during its reclaim.
+micro-op is dropped even when the bank is lent again during its reclaim. The
+entries ahead of them leave the window by issue or drop (see Issue), so the
+flush completes, also when the clear makes legality rule 4 forbid the queued
+columns of the bank's group.
 
 Register access
 ---------------
@@ -486,7 +510,9 @@ MHz).
 Latency and throughput
 ----------------------
 
-On an idle pseudo-channel with an empty FIFO, a micro-op transferred in cycle h
+An idle pseudo-channel has no host command and no other micro-op, and its
+refresh walk runs. On an idle pseudo-channel with an empty FIFO, a micro-op
+transferred in cycle h
 is the crossbar's head in h+2, reaches the ports of partition 0 or 1 in h+3,
 staging at the end of h+4, and the window at the end of h+5. Its ``ACT``
 request is registered at the end of h+6, granted in h+7, and the ``ACT`` is
