@@ -611,8 +611,10 @@ module nmci_pc_scheduler #(
         assign picked_here[j] = picked_other[j] | pick[j];
         assign row_match[j] = row[j] == last_picked_row;
 
-        // Count the older candidates of the same bank, up to two
-        assign ahead_same = valid & ahead[j] & same_bank[j];
+        // Count the older candidates of the same bank that stay, up to two
+        // An older candidate dropped by the horizon rule leaves the younger
+        // ones of its bank behind, since a read of the bank can stay.
+        assign ahead_same = keep & ahead[j] & same_bank[j];
         assign none_ahead = ahead_same == '0;
         assign one_ahead = (ahead_same & (ahead_same - 1'b1)) == '0 && !none_ahead;
 
@@ -726,7 +728,7 @@ module nmci_pc_scheduler #(
 
         // Count the entries ahead of it in its bank, up to two
         // The second entry of the cycle also queues behind the first.
-        assign ahead_same[CANDIDATES-1:0] = valid & land_same_bank;
+        assign ahead_same[CANDIDATES-1:0] = keep & land_same_bank;
         assign ahead_same[CANDIDATES] = (k == 1) && offer_valid[0] && land_pair_bank;
         assign none_ahead = ahead_same == '0;
         assign one_ahead = (ahead_same & (ahead_same - 1'b1)) == '0 && !none_ahead;
