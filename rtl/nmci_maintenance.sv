@@ -47,6 +47,7 @@ module nmci_maintenance (
     logic [3:0]       refresh_bank;
     logic             pending_base;
     logic             lend_start_ready;
+    logic             reclaim_ready;
 
     // Bank ownership for the host contract
     // A bank is owned from the cycle its LEND bit takes effect.
@@ -105,6 +106,9 @@ module nmci_maintenance (
     assign reclaim_any = |reclaim_wanted;
 
     // Pick the next task while idle, a due refresh first
+    // A reclaim waits for the same 12 cycles after a LEND bit rises as a
+    // lend-start, because a bank lent and cleared at once would otherwise get
+    // its PRE while host commands sampled before the lend are still on their way.
     logic       pick_valid;
     logic [1:0] pick_kind;
     logic [3:0] pick_bank;
@@ -120,7 +124,7 @@ module nmci_maintenance (
                 pick_valid = 1'b1;
                 pick_kind = TASK_LEND_START;
                 pick_bank = bank_number(lend_start_select);
-            end else if (reclaim_any) begin
+            end else if (reclaim_any && start_allowed) begin
                 pick_valid = 1'b1;
                 pick_kind = TASK_RECLAIM;
                 pick_bank = bank_number(reclaim_select);
@@ -275,11 +279,12 @@ module nmci_maintenance (
         if (!reset_n) begin
             pending_base <= 1'b0;
             lend_start_ready <= 1'b0;
+            reclaim_ready <= 1'b0;
         end else begin
             pending_base <= (task_running ? !issued_refresh : pick_valid)
-                          | |reclaim_if_ending
                           | |due_if_ending;
             lend_start_ready <= |lending_if_ending && rise_wait_next == 4'd0;
+            reclaim_ready <= |reclaim_if_ending && rise_wait_next == 4'd0;
         end
     end
 
@@ -296,6 +301,6 @@ module nmci_maintenance (
         end
     end
 
-    assign pending = pending_base | (lend_start_ready & ~rise_now);
+    assign pending = pending_base | ((lend_start_ready | reclaim_ready) & ~rise_now);
 
 endmodule
