@@ -226,14 +226,18 @@ when all of these hold:
    ``ACT`` also needs the row slot of T+1 free of host commands. A column
    command needs the column slot of T free.
 2. Every rule from a command with output cycle T-1 or earlier to Y holds.
-3. Every rule from Y to a host command with output cycle T+1 to T+9 holds.
+3. Every rule between commands to different banks, from Y to a host command
+   with output cycle T+1 to T+9, holds, whatever bank the host command
+   addresses.
 4. For ``RD`` or ``WR`` while ``tCCDL`` is above 9, and for ``WR`` while
    ``tWTRL`` is above 9, all four banks of Y's bank group are lent.
 
-Rule 3 is the legality horizon. The checker works from window masks registered in
+Rule 3 leaves out the same-bank rules, because a host command to Y's own bank
+in that span was sampled while the bank was owned and so breaks rule 1 or 2 of
+the host contract. Rule 3 is the legality horizon. The checker works from window masks registered in
 cycle t-1 from delay stages 1 to 11, so the latest host command that it can see
-leaves 9 cycles after Y. The register map keeps every rule from a micro-op
-command to a later host command within 9 cycles, except ``tCCDL`` and
+leaves 9 cycles after Y. The register map keeps every rule of rule 3 within 9
+cycles, except ``tCCDL`` and
 ``tWTRL``, which rule 4 covers: with the whole bank group lent, no host command
 can be in that group. A rule between host commands alone is the host's concern
 (host contract, rule 5).
@@ -279,7 +283,10 @@ t+1, from the first of these that applies:
    host command sampled before the lend has left the delay line): with the
    bit set from cycle L on, the task can be picked in cycle L+12.
 3. Reclaim of the lowest-numbered ``RECLAIMING`` bank whose closing sequence is
-   not done.
+   not done, once 12 cycles have passed since a ``LEND`` bit of the
+   pseudo-channel last rose, as for lend-start, so that a bank lent and cleared
+   at once gets no ``PRE`` before the host commands sampled before the lend
+   have left.
 
 A due refresh comes first, because each gap that the host leaves under rule 4
 of the host contract holds one task, and lend-start and reclaim could
