@@ -21,8 +21,11 @@ module caracara_nmci (
     output logic         ahb_hreadyout,
     output logic         ahb_hresp,
     input  logic         scan_en,
-    input  logic [15:0]  scan_in,
-    output logic [15:0]  scan_out
+    // Scan data of chain 16 enters and leaves through the chain stitched in the layout.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [16:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [16:0]  scan_out
 );
 
     // ck reset
@@ -256,7 +259,8 @@ module caracara_nmci (
     );
 
     // Thread the scan chains
-    // Top chain 4P+m runs through chains 2m and 2m+1 of partition P.
+    // Top chain 4P+m runs through chains 2m and 2m+1 of partition P. Chain 16
+    // holds the hclk flops alone, so that no chain crosses between the clocks.
     logic [7:0] partition_scan_in [4];
     logic [7:0] partition_scan_out [4];
 
@@ -267,6 +271,8 @@ module caracara_nmci (
             assign scan_out[4 * index + chain] = partition_scan_out[index][2 * chain + 1];
         end
     end
+
+    assign scan_out[16] = 1'b0;
 
     // Partitions, west to east
     nmci_partition u_partition0 (
