@@ -77,13 +77,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement and scan
-# The hclk flops stay off the chains, since every chain threads the partitions'
-# ck chains and none may cross between the clocks.
+# Chains 0 to 15 thread the partitions' ck chains through the top's ck flops.
+# The hclk flops form chain 16 of their own, from scan_in[16], since no chain
+# may cross between the clocks.
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
-export SCAN_CHAINS = 16
+export SCAN_CHAINS = 17
 export SCAN_THREAD = 1
-export SCAN_SKIP_CLOCKS = hclk
+export SCAN_CLOCK_CHAINS = hclk
 export SCAN_SYNC_PATTERN = stage1
 
 # Clock tree and repair

@@ -10,22 +10,9 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set enable_net [$enable_port getNet]
 
-# Leave out the flops of clocks that have no chain
-set skip_clocks {}
-if {[info exists ::env(SCAN_SKIP_CLOCKS)]} {
-    set skip_clocks $::env(SCAN_SKIP_CLOCKS)
-}
-set skipped [dict create]
-foreach clock $skip_clocks {
-    foreach cell [all_registers -clock $clock -cells] {
-        dict set skipped [[sta::sta_to_db_inst $cell] getName] 1
-    }
-}
-
 # Replace each flop by the scan flop of the same drive, edge and flavour
 # ASAP7's scan flops have only QN, like the plain flops that synthesis maps to.
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
@@ -33,10 +20,6 @@ foreach inst [$block getInsts] {
         if {[regexp {^DFF} $master_name]} {
             error "scan_replace: $name is a $master_name, which has no scan twin"
         }
-        continue
-    }
-    if {[dict exists $skipped $name]} {
-        incr kept
         continue
     }
     set scan_name "SDF${edge}${drive}_ASAP7_75t_${flavour}"
@@ -60,7 +43,7 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm SE] connect $enable_net
     incr swapped
 }
-puts "scan_replace: $swapped flops swapped to scan flops, $kept left out on clocks {$skip_clocks}"
+puts "scan_replace: $swapped flops swapped to scan flops"
 if {$swapped == 0} {
     error "scan_replace: no flop was swapped"
 }
