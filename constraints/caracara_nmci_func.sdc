@@ -73,10 +73,23 @@ set_output_delay {*}$hclk_outside -max 2000 [get_ports {ahb_hrdata* ahb_hreadyou
 set_output_delay {*}$hclk_outside -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # Scan, east edge
-set_input_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$ck_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports scan_out*]
-set_output_delay {*}$ck_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 15 shift on ck and chain 16 on hclk. Each port counts from its
+# chain's clock, since the bounds between the clocks below would otherwise
+# take over the paths of chain 16 and drop their hold check.
+set ck_scan_in {}
+set ck_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend ck_scan_in "scan_in\[$chain\]"
+    lappend ck_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports [concat scan_en $ck_scan_in]]
+set_input_delay {*}$ck_outside -min 0 [get_ports [concat scan_en $ck_scan_in]]
+set_output_delay {*}$ck_outside -max [expr {0.3 * $ck_period}] [get_ports $ck_scan_out]
+set_output_delay {*}$ck_outside -min 0 [get_ports $ck_scan_out]
+set_input_delay {*}$hclk_outside -max [expr {0.3 * $hclk_period}] [get_ports {scan_in[16]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$hclk_outside -max [expr {0.3 * $hclk_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[16]}]
 # Give paths from scan_in ten cycles, as in scan shift, since only shifting
 # captures them: each scan_in port reaches nothing but the scan data inputs
 # (SI) of scan flops, through buffers, at this level and in the partitions

@@ -33,19 +33,27 @@ set ck_outside [at_mean_arrival ck]
 set hclk_outside [at_mean_arrival hclk]
 set budget [expr {0.3 * $period}]
 
+# Scan chains 0 to 15 shift on ck, chain 16 on hclk
+set ck_scan_in {}
+set ck_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend ck_scan_in "scan_in\[$chain\]"
+    lappend ck_scan_out "scan_out\[$chain\]"
+}
+
 # Ports of the ck domain
 # The resets take no input delay, as in functional mode, since each is bounded
 # from the port by its maximum delay below.
-set ck_inputs [get_ports {host_cmd* link_valid* link_uop* scan_en scan_in*}]
-set ck_outputs [get_ports {tsv_cmd* link_ready* scan_out*}]
+set ck_inputs [get_ports [concat host_cmd* link_valid* link_uop* scan_en $ck_scan_in]]
+set ck_outputs [get_ports [concat tsv_cmd* link_ready* $ck_scan_out]]
 set_input_delay {*}$ck_outside -max $budget $ck_inputs
 set_input_delay {*}$ck_outside -min 0 $ck_inputs
 set_output_delay {*}$ck_outside -max $budget $ck_outputs
 set_output_delay {*}$ck_outside -min 0 $ck_outputs
 
 # Ports of the hclk domain
-set hclk_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set hclk_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set hclk_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[16]}]
+set hclk_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[16]}]
 set_input_delay {*}$hclk_outside -max $budget $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0 $hclk_inputs
 set_output_delay {*}$hclk_outside -max $budget $hclk_outputs
