@@ -86,18 +86,21 @@ proc wire_shapes {net} {
 # Targets of each level
 # Partition: every pin on the south edge but tsv_cmd, routing up to M6.
 # Top: pins by interface, routing up to M7, and the TSV-field keep-out.
+# Chains shift on ck but those that clock_chains gives another clock.
 set levels {
     nmci_partition {
         utilization 62
         top_layer M6
         edges {tsv_cmd* north * south}
         chains 8
+        clock_chains {}
     }
     caracara_nmci {
         utilization 64
         top_layer M7
         edges {host_cmd* south ck south tsv_cmd* north link_* west * east}
-        chains 16
+        chains 17
+        clock_chains {16 hclk}
     }
 }
 if {![dict exists $levels $design]} {
@@ -356,14 +359,46 @@ if {$design eq "caracara_nmci"} {
     }
 }
 
+# Give the port that drives a clock pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            set ports [lmap term [$net getBTerms] {$term getName}]
+            return [expr {[llength $ports] > 0 ? [lindex $ports 0] : "net [$net getName]"}]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+    }
+    return "an open pin"
+}
+
 # Trace the scan chains back from their outputs
-# A partition's chain ends at scan_in. At the top, a chain passes through two
+# Chain k ends at scan_in[k]. At the top, a shared chain passes through two
 # chains of a partition, from its scan_out pin back to its scan_in pin. Buffers
-# and inverters that repair put on a chain are passed.
+# and inverters that repair put on a chain are passed. The level's own flops
+# on a chain must all take the chain's clock.
 set chain_count [dict get $targets chains]
 set visited [dict create]
 set broken {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock ck
+    if {[dict exists [dict get $targets clock_chains] $chain]} {
+        set clock [dict get [dict get $targets clock_chains] $chain]
+    }
     set port [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         lappend broken "scan_out\[$chain\] is not wired"
@@ -380,8 +415,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
         if {$driver eq ""} {
-            if {[llength [lsearch -all -inline -glob [lmap term [$net getBTerms] {$term getName}] scan_in*]] == 0} {
-                lappend broken "chain $chain stops at net [$net getName]"
+            if {"scan_in\[$chain\]" ni [lmap term [$net getBTerms] {$term getName}]} {
+                lappend broken "chain $chain stops at net [$net getName], not at scan_in\[$chain\]"
             }
             break
         }
@@ -401,6 +436,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 set last [$inst getName]
             }
             incr length
+            set source [clock_source [$inst findITerm CLK]]
+            if {$source ne $clock} {
+                lappend broken "chain $chain of clock $clock holds [$inst getName], clocked from $source"
+            }
             set net [[$inst findITerm SI] getNet]
         } else {
             lappend broken "chain $chain passes through [$inst getName]/$pin"
@@ -427,7 +466,7 @@ if {[dict size $visited] != $scan_flops} {
 if {[llength $broken] > 0} {
     fail "scan chains: [lindex $broken 0] ([llength $broken] faults)"
 } else {
-    pass "$chain_count scan chains hold all $scan_flops scan flops"
+    pass "$chain_count scan chains hold all $scan_flops scan flops, each on its own clock"
 }
 
 # Check that scan_en reaches every scan flop through a buffer tree

@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 
 
@@ -153,19 +154,27 @@ class Level:
         self.contended = {}
         self.flops = set()
         self.drivers = {}
+        self.cells = {}
+        self.source_of = {}
+        self.partition_pins = {}
+        self.clock_cache = {}
         # Every cell and partition input pin on each net, to prove that a
         # scan input reaches nothing but scan data inputs
         self.sinks = {}
+        self.inputs = set()
         for port, direction in module.directions.items():
             if direction == "input":
                 for bit in self.port_bits(port):
                     self.drivers.setdefault(bit, []).append(f"input {bit}")
+                    self.inputs.add(bit)
         for cell, name, pins in module.instances:
             bits = {pin: expand(tokens, module) for pin, tokens in pins.items()}
+            self.cells[name] = (cell, bits)
             for pin, nets in bits.items():
                 if pin in OUTPUT_PINS or (cell in partitions and partitions[cell].directions.get(pin) == "output"):
                     for net in nets:
                         self.drivers.setdefault(net, []).append(f"{cell} {name}")
+                        self.source_of.setdefault(net, (cell, name))
                 else:
                     for offset, net in enumerate(nets):
                         self.sinks.setdefault(net, []).append((cell, name, pin, offset))
@@ -182,6 +191,7 @@ class Level:
             for target, source in zip(expand(left, module), expand(right, module)):
                 self.add_load([source], ("gate", target, 0))
                 self.drivers.setdefault(target, []).append(f"assign from {source}")
+                self.source_of.setdefault(target, ("assign", source))
         for port, direction in module.directions.items():
             if direction == "output":
                 for bit in self.port_bits(port):
@@ -199,6 +209,7 @@ class Level:
         return [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
 
     def bind_partition(self, name, partition, bits):
+        self.partition_pins[name] = bits
         order = bus_order(partition, "scan_in")
         inputs = dict(zip(order, bits.get("scan_in", [])))
         outputs = dict(zip(order, bits.get("scan_out", [])))
@@ -207,6 +218,48 @@ class Level:
                 fail(f"{name} leaves scan_in[{chain}] or scan_out[{chain}] unconnected")
             self.add_load([inputs[chain]], ("partition", (name, chain), 0))
             self.partition_output[(name, chain)] = outputs[chain]
+
+    def clock_source(self, net):
+        # Follow a clock net back through buffers, inverters, clock gates and
+        # assigns to the input port that drives it
+        start = net
+        seen = set()
+        while net not in self.clock_cache:
+            if net in seen:
+                self.clock_cache[net] = f"a loop at net {net}"
+                break
+            seen.add(net)
+            if net in self.inputs:
+                self.clock_cache[net] = net
+                break
+            source = self.source_of.get(net)
+            if source is None:
+                self.clock_cache[net] = f"undriven net {net}"
+                break
+            cell, name = source
+            if cell == "assign":
+                net = name
+                continue
+            bits = self.cells[name][1]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                net = bits.get("A", [None])[0]
+            elif CLOCK_GATE.match(cell):
+                net = bits.get("CLK", [None])[0]
+            else:
+                self.clock_cache[net] = f"{cell} {name}"
+                break
+        found = self.clock_cache[net]
+        for step in seen:
+            self.clock_cache[step] = found
+        self.clock_cache[start] = found
+        return found
+
+    def flop_clock(self, name):
+        return self.clock_source(self.cells[name][1].get("CLK", [None])[0])
+
+    def partition_clock(self, name, port):
+        # The net of this level that drives a partition's clock port
+        return self.clock_source(self.partition_pins[name].get(port, [None])[0])
 
     def reach(self, net):
         # Follow buffers, inverters and assigns to the next chain element
@@ -267,6 +320,7 @@ def trace(level, chain, partition_chains):
     length = 0
     inversions = 0
     own = []
+    clocks = set()
     visited = set()
     while True:
         found = level.reach(net)
@@ -287,11 +341,13 @@ def trace(level, chain, partition_chains):
                 length += 1
                 inversions += 1
                 own.append(target)
+                clocks.add(level.flop_clock(target))
                 net = level.flop_output[target]
             else:
-                inner_length, inner_inversions = partition_chains[target[1]]
+                inner_length, inner_inversions, inner_clocks = partition_chains[target[1]]
                 length += inner_length
                 inversions += inner_inversions
+                clocks.update(level.partition_clock(target[0], port) for port in inner_clocks)
                 net = level.partition_output[target]
             if net is None:
                 fail(f"{module} chain {chain} stops at {target}, whose output is unconnected")
@@ -301,20 +357,30 @@ def trace(level, chain, partition_chains):
         kind, port, parity = ends[0]
         if port != f"scan_out[{chain}]":
             fail(f"{module} chain {chain} ends at {port}")
-        return length, inversions + parity, own
+        return length, inversions + parity, own, clocks
 
 
-def trace_all(level, count, partition_chains, partitions=None):
+def trace_all(level, count, partition_chains, partitions=None, expected=None):
     for chain in range(count):
         check_head(level, chain, partitions or {})
     print(f"scan_chains: each of the {count} scan inputs of {level.module.name} reaches only scan data inputs")
     results = [trace(level, chain, partition_chains) for chain in range(count)]
 
     # Every scan flop must sit on a chain
-    stitched = set().union(*(set(own) for _, _, own in results))
+    stitched = set().union(*(set(own) for _, _, own, _ in results))
     loose = sorted(level.flops - stitched)
     if loose:
         fail(f"{len(loose)} scan flops of {level.module.name} are on no chain, for example {loose[0]}")
+
+    # Every chain must shift on one clock, and on the one it is meant for
+    for chain, (_, _, _, clocks) in enumerate(results):
+        if len(clocks) != 1:
+            fail(f"{level.module.name} chain {chain} mixes the clocks {', '.join(sorted(clocks))}")
+        clock = next(iter(clocks))
+        if expected and clock != expected[chain]:
+            fail(f"{level.module.name} chain {chain} shifts on {clock}, not on {expected[chain]}")
+    planned = ", each on its planned clock" if expected else ""
+    print(f"scan_chains: each of the {count} chains of {level.module.name} shifts on one clock{planned}")
     return results
 
 
@@ -344,11 +410,20 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist.")
     parser.add_argument("--top", required=True, help="module whose chains are traced")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--clocks", nargs="+", metavar="CLOCK",
+                        help="clock port of the shared chains, then one for each of the last chains")
     parser.add_argument("--partition", help="module of the placed partition, traced first")
     parser.add_argument("--listing", help="the stitching report of the level")
     parser.add_argument("--out", required=True, help="chain table for the testbench")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
+
+    expected = None
+    if arguments.clocks:
+        shared = arguments.chains - len(arguments.clocks) + 1
+        if shared < 1:
+            fail(f"{len(arguments.clocks) - 1} chains of their own clocks leave no shared chain of {arguments.chains}")
+        expected = arguments.clocks[:1] * shared + arguments.clocks[1:]
 
     start = time.time()
     modules = read_netlists(arguments.netlists)
@@ -366,15 +441,16 @@ def main():
             fail(f"no module {arguments.partition} in the netlists")
         inner = Level(modules[arguments.partition], {})
         count = len(bus_order(inner.module, "scan_in"))
-        partition_chains = [result[:2] for result in trace_all(inner, count, [])]
-        for chain, (length, inversions) in enumerate(partition_chains):
-            print(f"scan_chains: {arguments.partition} chain {chain} holds {length} flops with {inversions} inversions")
+        partition_chains = [(length, inversions, clocks) for length, inversions, _, clocks in trace_all(inner, count, [])]
+        for chain, (length, inversions, clocks) in enumerate(partition_chains):
+            print(f"scan_chains: {arguments.partition} chain {chain} holds {length} flops with {inversions} inversions, "
+                  f"clocked from its port {''.join(clocks)}")
         partitions[arguments.partition] = inner.module
         levels.append(inner)
 
     level = Level(modules[arguments.top], partitions)
     levels.append(level)
-    results = trace_all(level, arguments.chains, partition_chains, partitions)
+    results = trace_all(level, arguments.chains, partition_chains, partitions, expected)
 
     # Report nets of the chains with more than one driver; the simulation shows their effect
     for traced in levels:
@@ -384,20 +460,20 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.write(f"# Generated by scripts/scan_chains.py from {' '.join(arguments.netlists)}\n")
-        handle.write("# chain length inversions own_flops\n")
-        for chain, (length, inversions, own) in enumerate(results):
-            handle.write(f"{chain} {length} {inversions} {len(own)}\n")
+        handle.write("# chain length inversions own_flops clock\n")
+        for chain, (length, inversions, own, clocks) in enumerate(results):
+            handle.write(f"{chain} {length} {inversions} {len(own)} {''.join(clocks)}\n")
 
     print(f"scan_chains: {arguments.top}, {arguments.chains} chains")
-    print(f"{'chain':>7} {'length':>8} {'inversions':>11} {'own flops':>10} {'output':>9}")
-    for chain, (length, inversions, own) in enumerate(results):
+    print(f"{'chain':>7} {'length':>8} {'inversions':>11} {'own flops':>10} {'output':>9} {'clock':>6}")
+    for chain, (length, inversions, own, clocks) in enumerate(results):
         sense = "inverted" if inversions % 2 else "true"
-        print(f"{chain:>7} {length:>8} {inversions:>11} {len(own):>10} {sense:>9}")
+        print(f"{chain:>7} {length:>8} {inversions:>11} {len(own):>10} {sense:>9} {''.join(clocks):>6}")
     print(f"scan_chains: all {len(level.flops)} scan flops of {arguments.top} are on the chains, table {arguments.out}")
 
     if not arguments.listing:
         print("scan_chains: no stitching report given, so the order is not compared")
-    elif not check_listing(arguments.listing, [own for _, _, own in results]):
+    elif not check_listing(arguments.listing, [own for _, _, own, _ in results]):
         fail("the netlist's chains differ from the stitching report")
 
 
