@@ -248,9 +248,13 @@ endef
 .PHONY: scan-shift four-state four-state-all
 
 # Shift patterns through every scan chain of a final netlist
+# SCAN_CLOCKS names the clock of the shared chains, then that of each last
+# chain with a clock of its own, as the flow's SCAN_CLOCK_CHAINS gives them.
 SCAN_DIR = build/scan/$(LEVEL)
 SCAN_CHAINS_nmci_partition = 8
-SCAN_CHAINS_caracara_nmci = 16
+SCAN_CHAINS_caracara_nmci = 17
+SCAN_CLOCKS_nmci_partition = ck
+SCAN_CLOCKS_caracara_nmci = ck hclk
 SCAN_LISTING ?= $(LAYOUT_REPORTS)/scan_chains.txt
 
 scan-shift: $(KIT_STAMP) $(GATE_FLAVOURS)
@@ -259,7 +263,7 @@ scan-shift: $(KIT_STAMP) $(GATE_FLAVOURS)
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: tracing the chains of $(LEVEL) in $(GATE_NETLISTS)"
-	@python3 scripts/scan_chains.py --top $(LEVEL) --chains $(SCAN_CHAINS_$(LEVEL)) \
+	@python3 scripts/scan_chains.py --top $(LEVEL) --chains $(SCAN_CHAINS_$(LEVEL)) --clocks $(SCAN_CLOCKS_$(LEVEL)) \
 	    $(if $(filter caracara_nmci,$(LEVEL)),--partition nmci_partition) $(if $(SCAN_LISTING),--listing $(SCAN_LISTING)) \
 	    --out $(SCAN_DIR)/chains.txt $(GATE_NETLISTS) 2>&1 | tee $(SCAN_DIR)/chains.log
 	@echo "scan-shift: simulating, log $(SCAN_DIR)/scan.log"
