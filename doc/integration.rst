@@ -386,10 +386,11 @@ spacing than a LEF obstruction can state.
 Scan
 ----
 
-Every rising-edge flop of both levels is a scan flop, and all but the ``hclk``
-flops are stitched into chains by placement. The chains are threaded through
-the partitions, so the top has 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]`` and each partition 8.
+Every rising-edge flop of both levels is a scan flop, stitched into chains by
+placement. The ``ck`` chains are threaded through the partitions, so the top
+has 16 of them on ``scan_in[15:0]`` and ``scan_out[15:0]``, and each partition
+8. The top's ``hclk`` flops form chain 16 of their own, on ``scan_in[16]`` and
+``scan_out[16]``.
 
 .. list-table::
    :header-rows: 1
@@ -398,18 +399,20 @@ the partitions, so the top has 16 chains on ``scan_in[15:0]`` and
    * - Level
      - Chains
    * - Partition
-     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,635 or 1,636 flops each
+     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,713 or 1,714 flops each
    * - Top
      - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
-       own ``ck`` flops and a buffer before ``scan_out[4P+m]``, about 3,470
-       flops in all.
+       own ``ck`` flops and a buffer before ``scan_out[4P+m]``, about 3,630
+       flops in all. Chain 16 runs from ``scan_in[16]`` through the 94
+       ``hclk`` flops of the AHB slave and its synchronizers to
+       ``scan_out[16]``, and shifts on ``hclk``.
 
-A load of the longest chain therefore takes about 3,470 shift cycles, some
-35 us at 100 MHz. ASAP7's scan flops have only an inverted output, so every
-chain inverts from flop to flop. The ``hclk`` flops are left off the chains,
-because every chain threads the partitions' ``ck`` chains and no chain may
-cross between the clocks. No chain ends on the first stage of a synchronizer.
+A load of the longest chain therefore takes about 3,630 shift cycles, some
+36 us at 100 MHz. ASAP7's scan flops have only an inverted output, so every
+chain inverts from flop to flop. No chain crosses between the clocks, and
+``scan_in[16]`` and ``scan_out[16]`` take their budgets against ``hclk``. No
+chain ends on the first stage of a synchronizer.
 The stitching writes each chain in order to ``scan_chains.txt`` in the flow's
 reports, and ``make scan-shift`` proves on the final netlist that every chain
 shifts and that ``tsv_cmd`` stays empty while it does (chapter Verification,
@@ -664,9 +667,14 @@ counted, never held. A full queue holds back its link until it drains.
 Micro-ops to one bank execute in the order the block accepted them. There is
 no completion signal, so a compute unit that needs its read data tracks the
 command on ``tsv_cmd`` or its own latency bound. An idle pseudo-channel has no
-host command and no other micro-op, and its refresh walk runs. On an idle pseudo-channel
-with an empty FIFO, a micro-op's ``ACT`` leaves on ``tsv_cmd`` at most 10
-cycles after its transfer (specification, section Latency and throughput).
+host command and no other micro-op, and its refresh walk runs. On an idle
+pseudo-channel with an empty FIFO, a micro-op's ``ACT`` leaves on ``tsv_cmd``
+at most 10 cycles after its transfer while no maintenance is pending. A
+micro-op that meets a pending refresh waits for it: up to 31 cycles were
+measured at the reset timing, and about ``tWR + tRP + tRREFD`` (46 cycles at
+the reset timing) after a write to the refreshed bank, so time read data by
+``tsv_cmd`` rather than by a fixed bound (specification, section Latency and
+throughput).
 The word format is given in the interface chapter, section Micro-op link
 word.
 

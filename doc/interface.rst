@@ -124,12 +124,12 @@ Top-level ports
      - Scan shift enable. Low in functional mode.
    * - ``scan_in``
      - in
-     - 16
+     - 17
      - east
-     - Scan chain inputs.
+     - Scan chain inputs. Chain 16 shifts on ``hclk``, the others on ``ck``.
    * - ``scan_out``
      - out
-     - 16
+     - 17
      - east
      - Scan chain outputs, driven low until the chains are stitched in the
        layout.

@@ -498,11 +498,13 @@ shift paths, which the layout flow times because it leaves ``scan_en`` free.
    * - Level
      - Chains
    * - Partition
-     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,635 or 1,636 flops each
+     - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,713 or 1,714 flops each
    * - Top
      - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
-       own ``ck`` flops and a buffer before ``scan_out[4P+m]``
+       own ``ck`` flops and a buffer before ``scan_out[4P+m]``. Chain 16
+       holds the 94 ``hclk`` flops alone, from ``scan_in[16]`` to
+       ``scan_out[16]``
 
 The macros are not on the chains. Their clock gates take ``scan_en`` as the
 test enable like every other gate, so in shift every macro port is clocked in
@@ -511,9 +513,9 @@ every cycle, as in release 1.0.
 No chain ends on the first stage of a synchronizer. ASAP7's scan flops have
 only an inverted output, so every chain inverts from flop to flop. The stitching
 writes each chain in order to ``scan_chains.txt`` in the flow's reports, for the
-shift simulation. Note that the ``hclk`` flops are left off the chains: every
-chain threads the partitions' ``ck`` chains, and no chain may cross between the
-clocks.
+shift simulation. The ``hclk`` flops get a chain of their own
+(``SCAN_CLOCK_CHAINS = hclk``), because every other chain threads the
+partitions' ``ck`` chains and no chain may cross between the clocks.
 
 Running the flow
 ----------------

@@ -509,9 +509,10 @@ macro contents are undefined after a scan test. No reset clears the macros.
 The ``ck`` reset clears the counts and pointers, so no word is read before it
 has been written again.
 Every flop becomes a scan flop after the floorplan, and the chains are stitched
-by placement. The partition has 8 chains and the top 16, which thread the
-partitions' chains and the top's own flops. No chain crosses between ``ck`` and
-``hclk``. The modes are ``func`` and ``shift`` (scan shift, both clocks at 100
+by placement. The partition has 8 chains and the top 17. The top's chains 0
+to 15 thread the partitions' chains and the top's own ``ck`` flops, and chain
+16 holds the ``hclk`` flops alone, from ``scan_in[16]`` to ``scan_out[16]``,
+so that no chain crosses between ``ck`` and ``hclk``. The modes are ``func`` and ``shift`` (scan shift, both clocks at 100
 MHz).
 
 Latency and throughput
@@ -524,14 +525,30 @@ is the crossbar's head in h+2, reaches the ports of partition 0 or 1 in h+3,
 staging at the end of h+4, and the window at the end of h+5. Its ``ACT``
 request is registered at the end of h+6, granted in h+7, and the ``ACT`` is
 decided in h+8 and leaves on ``tsv_cmd`` in h+9. Partitions 2 and 3 add one
-cycle. The worst idle latency is therefore 10 cycles, against the limit of 16.
+cycle, so away from maintenance the idle latency is at most 10 cycles.
+
+No micro-op ``ACT`` is issued while maintenance is pending, so a micro-op that
+meets a pending refresh waits for the refresh's ``REFPB`` and then ``tRREFD``.
+A refresh of an open bank sends its ``PRE`` first, which waits for ``tRAS``,
+``tRTP`` or ``tWR`` from the bank's last commands, and its ``REFPB`` comes
+``tRP`` later. At the reset timing the top bench measured up to 31 cycles with
+the refreshed bank opened 80 cycles before the pointer's move (run 024). When
+the micro-op before it was a write to the bank that the pointer moves onto,
+decided just before the transfer, the ``ACT`` waits about ``tWR + tRP +
+tRREFD`` after the transfer, 46 cycles at the reset timing (derived, not
+measured). The worst idle latency is therefore set by the timing registers and
+is above the limit of 16 cycles.
 
 A credit returns 5 cycles after its head was taken for partitions 0 and 1, and
 6 for 2 and 3. Four credits therefore carry at least 0.66 micro-ops per cycle
 to one pseudo-channel, above the 0.5 that one column command every 2 cycles
 needs (``tCCDS`` = 2 between bank groups). With the host idle, four links at
 one word per cycle need only 0.125 per pseudo-channel when the traffic spreads
-over all 32.
+over all 32. The crossbar takes at most one word a link a cycle, the links'
+own rate, so a cycle in which a head waits for a credit is lost for good once
+its link's FIFO is full: with uniform random traffic over all 32
+pseudo-channels the top bench measured 3981 micro-ops per 1000 cycles against
+the goal of 4000 (run 024).
 
 One column command every 2 cycles is the ``tCCDS`` ceiling, which the DRAM
 allows only while consecutive column commands go to different bank groups. The
@@ -540,6 +557,14 @@ measured on a read-only stream whose consecutive micro-ops go to different bank
 groups.
 A stream with random bank groups is bounded by ``tCCDL`` in the DRAM itself,
 and its figure is reported beside the goal.
+
+The refresh walk limits both. Every ``REFI`` cycles it closes one lent bank and
+keeps it from ``ACT`` for ``tRFC``. Its micro-ops keep their age order, and a
+younger micro-op of the same bank is not eligible, so within a few cycles
+every candidate belongs to the refreshed bank and the pseudo-channel issues
+nothing until ``tRFC`` ends. With all 16 banks lent and the reset timing, the
+goal's stream gives 140 column commands per 1000 cycles at ``CANDIDATES`` = 3
+and 468 at 9 (run 024), against 500 with ``REFI`` at 65535.
 
 Size
 ----
