@@ -202,26 +202,37 @@ Top level (``caracara_nmci``)
      - Checks beyond the model
      - Figures
    * - ``workload``
-     - Host idle. Every pseudo-channel lends bank groups 0 and 1 and takes
-       row hits with 20% writes from all four links at full rate. This run
-       is also the power workload.
+     - Host idle, reset timing. All 32 pseudo-channels are lent whole and
+       take row hits with 30% writes from all four links at full rate, to
+       uniform random pseudo-channels and banks. The FIFOs are filled first,
+       and the figure is counted over 6,000 cycles (``+workload_warm_up=N``,
+       ``+workload_window=N``). This run is also the power workload.
      - scoreboard, no micro-op lost
      - ``idle_uops_per_kcycle``
    * - ``mixed``
-     - The reference mixed trace, played from ``tests/cases/mixed_trace.hex``.
+     - The reference mixed trace, played from ``tests/cases/mixed_trace.hex``,
+       starting at phase 6 of the refresh walk, the worst of 16 phases one
+       ``REFI`` apart. ``+mixed_phases`` plays all 16 with a ``ck`` reset
+       between them and prints each fill, their range and the worst;
+       ``+mixed_phase=N`` plays one.
      - DRAM rules, scoreboard
      - ``mixed_fill_pct``
    * - ``single_pc``
-     - Pseudo-channel 9 lends one bank of each group and takes row hits,
-       reads only. ``REFI`` is raised so that the windows hold no refresh.
-       First all four links carry micro-ops to random groups. Then link 0
-       alone carries a stream whose bank group changes from each micro-op to
-       the next, so that the queue holds them in that order.
-     - scoreboard
+     - Pseudo-channel 9 lends all 16 banks and takes row hits, reads only,
+       at the reset timing with the refresh walk running. First all four
+       links carry micro-ops to random banks over one walk of the refresh
+       pointer. Then link 0 alone carries, over two walks (8,192 cycles), a
+       stream whose bank group changes from each micro-op to the next and
+       which takes each group's four banks in turn (``+banks_per_group=1``
+       takes one).
+     - scoreboard, a refresh in every step of the window
      - ``pc_column_random_group_per_kcycle``, ``pc_column_per_kcycle``
    * - ``latency``
      - One micro-op in turn to each of the 32 pseudo-channels, idle and with
-       an empty FIFO. In the phase-0 part, after the figure and a ``ck``
+       an empty FIFO, at the reset ``REFI``. Then, on pseudo-channel 25 with
+       all 16 banks lent, one trial for each offset from 4 cycles before to
+       19 after the pointer's move onto a bank opened 80 cycles before, each
+       transferring one micro-op to a closed bank. In the phase-0 part, after the figure and a ``ck``
        reset, ``TOKENS`` is 1 and two requests are aimed so that one is
        granted in a phase-0 cycle.
      - latency 9 cycles for partitions 0 and 1, 10 for 2 and 3. Phase-0
@@ -403,10 +414,20 @@ Partition (``nmci_partition``)
        lend-start of bank 7 of pseudo-channel 6 while an ``ACT`` request of
        bank 0 waits for a withheld grant, and, with ``tCCDS`` and ``tCCDL``
        of 1, a lend-start of bank 4 of pseudo-channel 0 while ``RD``
-       commands to bank 0 leave in every cycle.
+       commands to bank 0 leave in every cycle. Then a partial reclaim: on
+       pseudo-channels 2 and 3, lent whole, 150 writes each to banks 5 to 7
+       are queued when bank 4 alone is reclaimed, and 50 reads to group 0
+       follow. Last, for offsets 1 to 4, bank 3 of pseudo-channel 4 is lent
+       and cleared at once while a host ``ACT``, or a host ``RD`` to the open
+       bank, sampled before the lend is still in the delay line.
      - scoreboard, ``LEND_IDLE``. The request is back within four cycles of
        the ``REFPB``, and the lend-start ``PRE`` leaves in the cycle after
-       an ``RD``
+       an ``RD``. Partial reclaim: ``LEND_IDLE`` of bank 4 rises within
+       ``tWR + 2 tRP + tRFC + 24`` (298) cycles of the write, every micro-op
+       sent is issued or counted in ``DROPPED``, and the reads issue. Lend
+       cleared at once: no DRAM rule between the reclaim's commands and the
+       host's, no host ``RD`` reaching a bank the reclaim closed, no
+       contract error
    * - ``refresh``
      - As at the top, with pseudo-channel 7 in place of 17.
      - refresh interval, ``REFRESH_OVERDUE``
@@ -428,8 +449,11 @@ Partition (``nmci_partition``)
        ``CONTRACT_ERROR`` clear on pseudo-channel 6 and set on 7
    * - ``registers``
      - Every register of the partition over the register bus, refused and
-       unmapped accesses.
-     - response two cycles after the request
+       unmapped accesses. Then micro-ops to lent banks with ``UOP_FAW_SHARE``
+       of 0, and again after a reclaim and a share of 1.
+     - response two cycles after the request. Share of 0: ``pc_accepting``
+       low and every micro-op counted in ``DROPPED``; share of 1: every
+       micro-op issues
    * - ``full_queue``
      - Queue full with every credit taken, four lanes on one pseudo-channel,
        same-address order. First, in the guard part, with no refresh, a
@@ -442,16 +466,19 @@ Partition (``nmci_partition``)
      - credits, scoreboard. Guard part: the ``WR`` leaves at most
        ``16 + tRTW + 4`` cycles after it became the oldest. With its group
        lent in part, all 60 younger ``RD`` commands issue, and the ``WR`` is
-       dropped at the reclaim
+       dropped, since rule 4 forbids its column
    * - ``budget``
      - Four settings of tokens, period and withheld grants.
      - tokens
    * - ``reset``
      - Two partition resets in mid-traffic, a lend at once after each. In
        the last cycle of the second reset a ``CONTROL`` write of
-       pseudo-channel 0 is requested.
+       pseudo-channel 0 is requested. Then ``REFI`` of 40, a reset across
+       exactly one ``ck`` edge, ``REFI`` of 200 and all banks of
+       pseudo-channel 5 lent.
      - reset values, the reset floor, no answer to the write and
-       ``CONTROL`` still 0
+       ``CONTROL`` still 0. Every refresh of pseudo-channel 5 falls on the
+       walk that starts at F+255
    * - ``ownership``
      - Every bank of every pseudo-channel reclaimed between its lend-start
        ``PRE`` and ``REFPB``, group reclaims behind full queues,
