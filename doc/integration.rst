@@ -902,21 +902,29 @@ goal is open.
 Open items
 ----------
 
-* The mixed-trace fill is 36% against its goal of 50% (runs 016 and 018).
-  About half the free column slots are lost to read/write turnaround, most
-  of them after host columns, which no choice among the candidates can
-  recover. Holding micro-op writes back for host write turns raised it to
-  37.7% in the reference model only (run 019), so the design was not changed
-  and nothing of it differs for you from release 1.0. ``signoff/pending``
-  lists the goal with its cause.
+* The mixed-trace fill depends on where the trace meets the refresh walk: it
+  is 21.5% to 43.7% over 16 phases of the walk (mean 32.4%, run 024),
+  against its goal of 50%, and the goal is listed at the worst phase. Micro-ops
+  for a bank that the walk keeps from ``ACT`` for ``tRFC`` hold the window in
+  age order, and about half the other free column slots are lost to
+  read/write turnaround, most of them after host columns (run 016).
+* One column every 2 cycles on one pseudo-channel is reached only without
+  refresh: with all 16 banks lent and the reset ``REFI``, the goal's stream
+  gives 140 columns per 1000 cycles (run 024), for the same reason.
+* With the host idle and traffic spread at random over all 32
+  pseudo-channels, the block carries 3981 micro-ops per 1000 cycles once the
+  link FIFOs are full, against 4000 (run 024): a cycle in which a head waits
+  for a credit is lost for good.
+* A micro-op that meets a pending refresh waits for it, so the idle latency
+  to the first command reaches 31 cycles at the reset timing (run 024), and
+  about 46 after a write to the refreshed bank, against 16 (section Compute
+  units).
 * The top logic fills 25.3% of its rows against a starting utilization of
   64%; a floorplan with rows only on data-flow islands reached 71% but did
   not close timing or route (run 015).
-* The top's IR drop has 0.19 points to spare, at the east partition beside
-  the keep-out, and the partition's hold slack at sign-off is +2.8 ps in
-  shift mode at the fast corner.
-* ``signoff run --release`` of the top says SIGNOFF FAIL on the open fill
-  goal, since a release run allows no open item.
+* ``signoff run --release`` of the top says SIGNOFF FAIL on the open goals,
+  since a release run allows no open item. ``signoff/pending`` lists each
+  goal with its figure and cause.
 * The layout check lists the reset inputs ``rst_n`` and ``hresetn``, which
   have no input delay on purpose (see Resets).
 * ``make signoff`` does not run ``make power-sources``; the feed points in
