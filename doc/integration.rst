@@ -895,9 +895,17 @@ signoff`` from a fresh checkout of it with an empty build folder, and then ran
        hold +19.2 ps, IR drop 2.010% against 2.2%, 695 mW with the four
        partitions
 
-The partition is signed off. The top is not, so treat its views as those of a
-block whose timing, power and layout checks pass but whose mixed-trace fill
-goal is open.
+Slack and IR drop in this table rest on the macro's typical-only Liberty with
+a 10% derate, and are estimates.
+
+Main has moved on from release 1.0: its RTL carries the gated macro clocks,
+the mends of run 024 and the top's scan chain of ``hclk`` flops. Run 024 laid
+both levels out on it. Its partition passes the whole sign-off run (SIGNOFF
+PASS at commit 49af37d: setup +11.5 ps, hold +21.7 ps, IR drop 0.160%, 63.2 mW,
+93,884 cells at synthesis, the slack and drop estimates as above). The top's whole run had not finished when this was written.
+Treat the views of run 024 as those of a block whose timing, power and layout
+checks pass but whose throughput, latency and fill goals are open (see Open
+items).
 
 Open items
 ----------

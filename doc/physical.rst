@@ -447,7 +447,9 @@ as 0.8% inside the partition and 2.2% at the top, because the drops of the two
 levels add and the top's mesh spans five times the partition's width. The
 drop check adds 2 mW a macro to each macro's own power from its Liberty view,
 so the drop it finds is an upper bound of the specification's case, in which
-each macro is taken at 2 mW.
+each macro is taken at 2 mW. The macro's power comes from its typical-only
+Liberty, so every drop figure in this chapter is an estimate, as are the slack
+figures at SS and FF, which rest on that view with a 10% derate.
 
 The link column's eight FIFO macros draw most of the top's own current from a
 28 um strip at the west edge. With M7 straps 8.64 um apart and M8 and M9 straps

@@ -1000,7 +1000,11 @@ Equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~
 
 Pseudo-channels are numbered within their partition in the partition's draw
-and across the top in the top's draw.
+and across the top in the top's draw. The partition's two survivors are the
+same in run 024. Their proofs ran on the RTL before commit 50567fa and were not
+run again on the changed ``nmci_maintenance`` and ``nmci_pc_scheduler``; the
+reasons in the table still hold for them, since the reclaim wait and the
+horizon-rule drop change neither term's readers.
 
 .. list-table::
    :header-rows: 1

@@ -522,6 +522,32 @@ utilization is measured as the floorplan check measures it.
      - 3,640
      - 29.7%
      - 25.7%
+   * - 024 partition
+     - 2026-12-23
+     - partition
+     - synthesis of aa0d2b9, 93,900 cells
+     - routed, whole sign-off, PSTATUS
+     - PSETUP
+     - 0
+     - PHOLD
+     - not run
+     - 0
+     - 14,653
+     - 70.1%
+     - 12.9%
+   * - 024 top
+     - 2026-12-23
+     - top
+     - synthesis of 249c886, 14,805 cells
+     - routed, whole sign-off, TSTATUS
+     - TSETUP
+     - 0
+     - THOLD
+     - not run
+     - 0
+     - 3,577
+     - 29.4%
+     - 27.9%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -566,3 +592,10 @@ ed30820 then allows. Its busy-activity runs, item breakdown and pictures
 ``023_*_final.png`` are in ``023_release_1_1.rst``. Its figures were not
 recorded in ``signoff.csv``, which keeps those of release 1.0 until release
 1.1 is built.
+Run 024 lays both levels out once more, from synthesis, on the RTL mends of
+the horizon-rule drop, the reclaim wait, the acceptance with a zero
+``UOP_FAW_SHARE`` and the refresh timer's reset value, with the top's scan
+chain of ``hclk`` flops, and runs the whole sign-off of each level. Its top
+bench measures the column rate, idle throughput, idle latency and mixed-trace
+fill with the refresh walk running. Record and pictures:
+``024_mends_laid_out.rst`` and ``024_*_final.png``.
