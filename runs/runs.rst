@@ -526,10 +526,10 @@ utilization is measured as the floorplan check measures it.
      - 2026-12-23
      - partition
      - synthesis of aa0d2b9, 93,900 cells
-     - routed, whole sign-off, PSTATUS
-     - PSETUP
+     - routed, whole sign-off, SIGNOFF PASS
+     - +11.5
      - 0
-     - PHOLD
+     - +21.7
      - not run
      - 0
      - 14,653
@@ -539,10 +539,10 @@ utilization is measured as the floorplan check measures it.
      - 2026-12-23
      - top
      - synthesis of 249c886, 14,805 cells
-     - routed, whole sign-off, TSTATUS
-     - TSETUP
+     - routed, whole sign-off, not yet judged
+     - +21.0 (flow)
      - 0
-     - THOLD
+     - +21.6 (flow)
      - not run
      - 0
      - 3,577
