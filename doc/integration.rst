@@ -401,7 +401,7 @@ has 16 of them on ``scan_in[15:0]`` and ``scan_out[15:0]``, and each partition
    * - Partition
      - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,713 or 1,714 flops each
    * - Top
-     - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
+     - 17 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
        own ``ck`` flops and a buffer before ``scan_out[4P+m]``, about 3,630
        flops in all. Chain 16 runs from ``scan_in[16]`` through the 94

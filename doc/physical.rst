@@ -502,7 +502,7 @@ shift paths, which the layout flow times because it leaves ``scan_en`` free.
    * - Partition
      - 8 chains, ``scan_in[k]`` to ``scan_out[k]``, 1,713 or 1,714 flops each
    * - Top
-     - 16 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
+     - 17 chains. Chain ``4P+m`` enters ``u_partitionP`` at ``scan_in[2m]``,
        passes its chains ``2m`` and ``2m+1``, and then about 200 of the top's
        own ``ck`` flops and a buffer before ``scan_out[4P+m]``. Chain 16
        holds the 94 ``hclk`` flops alone, from ``scan_in[16]`` to
