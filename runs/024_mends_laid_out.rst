@@ -50,8 +50,9 @@ RTL, each with a bench phase that fails on the RTL before it and passes after:
   ``scan_in[16]`` to ``scan_out[16]`` (commits 734bcb3 to 249c886), so every
   flop of both levels is a scan flop.
 
-All twelve partition runs pass at every ``CANDIDATES`` from 3 to 9, and the
-twelve top runs at 3 and 9.
+All twelve partition runs pass at every ``CANDIDATES`` from 3 to 9, on copies
+of the RTL and model of commit 49af37d, and so do the twelve top runs (``make
+bench-sweep`` on commit 10362ce: 84 of 84 runs passed).
 
 Measurements with the refresh walk running
 ------------------------------------------
