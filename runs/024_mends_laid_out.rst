@@ -151,4 +151,19 @@ the uncovered line is the saturation of ``DROPPED``. Setup is 4.3 ps lower
 than in run 023 (+15.8 ps), hold 1.0 ps higher (+20.7 ps), and power 0.2 mW
 higher (63.1 mW).
 
-Top, the whole run at commit 88e3ca3: not finished when this record was written.
+Top, the whole run at commit 88e3ca3, not finished when this record was
+written, some 100 minutes in; every check that had finished passed::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, parasitics
+    PASS  electrical, slack (36 of 36 items), corners, crossings, power, rtl, macros
+    PASS  bench, coverage, gatesim, ir, lvs, routing
+    PASS  mutants      2 of 2 items passed, 5008 s
+    PASS  drc
+
+Still running: sdc, constrained, exceptions, clocks, goals and levels.
+Its timing reports give setup +21.3 ps (func, SS) and hold +21.3 ps (FF) over
+both modes, and its drop is 1.21% on VDD and 1.15% on VSS (run 023: 0.811%
+and 0.75%), with each partition at its run's 63.23 mW and the new
+workload's random traffic over all 32 pseudo-channels. The mutant survivors
+are the three of the verification chapter's table. The goals check will fail
+on the four goals listed in ``signoff/pending``.

@@ -539,10 +539,10 @@ utilization is measured as the floorplan check measures it.
      - 2026-12-23
      - top
      - synthesis of 249c886, 14,805 cells
-     - routed, whole sign-off, not yet judged
-     - +21.0 (flow)
+     - routed, whole sign-off, unfinished (every finished check passed)
+     - +21.3
      - 0
-     - +21.6 (flow)
+     - +21.3
      - not run
      - 0
      - 3,577
