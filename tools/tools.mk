@@ -347,3 +347,35 @@ $(SWEEP_DIR)/C%.log:
 	$(POPPY) sim -f $(SWEEP_DIR)/C$$value/files.f -v $(SIM_CELL_MODELS) --top caracara_nmci_tb \
 	    --threads 1 --build-threads 1 --seed $(SIM_SEED) $$plusargs > $@ 2>&1 || true; \
 	echo "bench-sweep: CANDIDATES $$value $$run: $$(grep -E '^BENCH (PASS|FAIL)' $@ | tail -1 || echo 'no verdict')"
+
+# Prove a mutant of the RTL equivalent to the original
+# Each patch under tests/mutants names its module and whether it should pass.
+# The mutated module is synthesized alone and checked in the reset mode, and
+# only a proof passes. A difference ends with exit 1, no answer or a time-out with 2.
+.PHONY: mutant-proof mutant-proofs
+MUTANT ?=
+MUTANT_TOP ?=
+MUTANT_WALL_S ?= 1200
+MUTANT_DIR = build/mutant
+MUTANT_NAMES = $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+mutant_check = MUTANT_TOP=$(MUTANT_TOP) MUTANT_THREADS=$(SYNTH_THREADS) MUTANT_WALL_S=$(MUTANT_WALL_S) \
+    MUTANT_RTL_LIST=$(RTL_LIST_nmci_partition) bash tools/mutant_proof.sh tests/mutants/$(1).patch $(MUTANT_DIR)/$(1)
+
+mutant-proof: $(KIT_STAMP)
+	@if [ -z "$(filter $(MUTANT),$(MUTANT_NAMES))" ]; then echo "mutant-proof: MUTANT must be one of $(MUTANT_NAMES), not '$(MUTANT)'" >&2; exit 1; fi
+	@$(call mutant_check,$(MUTANT))
+
+# Run every patch and hold each to the outcome it expects
+mutant-proofs: $(KIT_STAMP)
+	@failed=; \
+	for name in $(MUTANT_NAMES); do \
+	    expected=$$(sed -n 's/^Expected: *//p' tests/mutants/$$name.patch); \
+	    status=0; \
+	    $(call mutant_check,$$name) || status=$$?; \
+	    case "$$expected:$$status" in \
+	        equivalent:0|different:1) echo "mutant-proofs: $$name $$expected, as expected" ;; \
+	        *) echo "mutant-proofs: $$name expected $$expected, ended with exit $$status" >&2; failed="$$failed $$name" ;; \
+	    esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs: FAILED:$$failed" >&2; exit 1; fi; \
+	echo "mutant-proofs: all $(words $(MUTANT_NAMES)) patches ended as expected"
