@@ -902,8 +902,8 @@ draw at each level, on the RTL as it stands.
      - Survivors
    * - ``nmci_partition``
      - 30 of 30
-     - 18 of 20
-     - two control mutants, both proved equivalent
+     - 17 of 20
+     - three control mutants, two proved equivalent and one argued
    * - ``caracara_nmci``
      - 28 of 30
      - 19 of 20
@@ -942,16 +942,25 @@ case was not reached. The request must be back within four cycles of the
 ``RD`` commands still queued. On a copy of the RTL with either mutation made
 by hand, ``lend_reclaim`` fails and every other run passes.
 
-The other two survivors are control mutants of the maintenance engine, both
-equivalent, and both were proved so with the equivalence check. The module
-was copied with the mutation made in every instance, synthesized alone and
-proved equal to the original RTL in the check's reset mode. That mode starts
-every register free, holds ``reset_n`` low for one cycle and then leaves
-every input free, so later resets are covered too. The same set-up reports a
-difference for the bank 7 mutant above, for ``task_running`` without its
-reset and for the top's dropped bit below when it is moved to slot 1, so it
-does not pass by construction. The table of equivalent survivors below lists
-the survivors of both levels.
+The other survivors are control mutants. Two of them, in the maintenance
+engine, are proved equivalent with the equivalence check, and the third, the
+slot flags of a channel scheduler without their reset, rests on an argument.
+Each mutation is a patch in ``tests/mutants``, and ``make mutant-proof
+MUTANT=NAME`` applies it to a copy of the RTL, synthesizes the mutated module
+alone and checks it against the original RTL in the check's reset mode. That
+mode starts every register free, holds ``reset_n`` low for one cycle and then
+leaves every input free, so later resets are covered too. Only a proof
+passes: a difference, no answer within the budget (1,200 s by default) or a
+job that cannot run fails. Two patches that must show a difference, the bank
+7 mutant above and ``task_running`` without its reset, are part of ``make
+mutant-proofs``, which holds every patch to the outcome it names, so the
+set-up does not pass by construction. The table of equivalent survivors
+below lists the survivors of both levels.
+
+The partition's whole run in run 025, on the RTL and bench of run 024, left
+three control survivors, where run 024's report counted two (18 of 20). Run
+024's list of mutants was not kept, so whether the third was then drawn and
+caught is not known.
 
 Every partition run ends with a sweep that reads the timing registers,
 ``LEND``, ``LEND_IDLE``, ``CONTROL``, ``STATUS`` and ``DROPPED`` of every
@@ -1000,11 +1009,8 @@ Equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~
 
 Pseudo-channels are numbered within their partition in the partition's draw
-and across the top in the top's draw. The partition's two survivors are the
-same in run 024. Their proofs ran on the RTL before commit 50567fa and were not
-run again on the changed ``nmci_maintenance`` and ``nmci_pc_scheduler``; the
-reasons in the table still hold for them, since the reclaim wait and the
-horizon-rule drop change neither term's readers.
+and across the top in the top's draw. The partition's proofs ran again on
+the RTL of run 025 (``make mutant-proof``).
 
 .. list-table::
    :header-rows: 1
@@ -1014,17 +1020,38 @@ horizon-rule drop change neither term's readers.
      - Shown by
      - Reason
    * - Partition: ``task_kind == TASK_LEND_START`` stuck at 1 in the next
-       state of bank 9, pseudo-channel 4
-     - proof on ``nmci_maintenance``, 9 s
+       state of bank 9, pseudo-channel 4 (patch ``lend_start_bank9``)
+     - proof on ``nmci_maintenance``, 140 to 190 s
      - The term is read only while the bank is ``LENDING``, and a
        ``LENDING`` bank carries no task but its own lend-start. A refresh
        task starts only on a ``LENT`` bank, and a reclaim ends at its own
        ``REFPB`` before the bank may leave ``RECLAIMING``.
    * - Partition: ``task_precharged`` without its reset, pseudo-channel 4
-     - proof on ``nmci_pc_scheduler``, 9 s
+       (patch ``task_precharged_unreset``)
+     - two proofs, under 15 s each
      - The flag is read only while a task runs. A task is picked only in a
        cycle out of reset, and the pick clears the flag, so a value kept
-       through a reset is never read.
+       through a reset is never read. The flag is an output of
+       ``nmci_maintenance``, so the mutant is proved on that module through
+       a view that shows the flag only while a task runs
+       (``tests/mutants/maintenance_view.sv``), and ``nmci_pc_scheduler``
+       is proved equal to a copy that reads the flag only while a task runs
+       (``task_precharged_gated_read``). That every reader in the mutated
+       scheduler is gated so is read from the RTL, not proved.
+   * - Partition: ``row_free``, ``second_row_free`` and ``column_free`` of
+       the channel scheduler of channel 3 without their reset (patches
+       ``row_free_unreset`` and ``slots_unreset``)
+     - argument; the proof on ``nmci_channel_scheduler`` gave no answer
+       within 900 s
+     - The flags are read only in the pseudo-channel schedulers' gates of
+       the column, ``PRE`` and ``ACT`` slots, which reach a command only
+       through a candidate of a lent bank, and in the maintenance slot, which
+       needs a running task. In the first cycle after any reset no bank is
+       lent and no task runs, and from the next cycle both designs load the
+       flags from the same delay line. With the mutation in every channel,
+       the twelve partition runs at ``CANDIDATES`` = 3, each from zeroed and
+       from three random power-up states, gave logs equal to those of the
+       original RTL.
    * - Top: bit 18 of the input register of link 2 dropped on the path into
        output slot 0
      - proof on ``nmci_link_ingress``, under 1 s
@@ -1054,9 +1081,9 @@ horizon-rule drop change neither term's readers.
        timing registers only while no bank is owned and waits 256 cycles
        after a timing write before the next ``LEND`` write.
 
-You repeat a proof outside sign-off by synthesizing the mutated copy of the
-module alone and checking it against the reference of the original module
-in the reset mode, with ``reset_n`` low for one cycle (chapter Team tools).
+You repeat a proof with ``make mutant-proof MUTANT=NAME``, and every patch
+with ``make mutant-proofs``, which fails while the proof of the slot flags
+gives no answer (chapter Team tools).
 
 Coverage
 ~~~~~~~~
