@@ -548,6 +548,32 @@ utilization is measured as the floorplan check measures it.
      - 3,577
      - 29.4%
      - 27.9%
+   * - 025 partition
+     - 2026-12-23
+     - partition
+     - synthesis of 1004303, 93,884 cells
+     - routed, whole sign-off, SIGNOFF PASS
+     - +11.5
+     - 0
+     - +21.7
+     - not run
+     - 0
+     - 14,653
+     - 70.1%
+     - 12.9%
+   * - 025 top
+     - 2026-12-23
+     - top
+     - synthesis of 1004303, 14,805 cells
+     - routed, whole sign-off, FAIL (levels read the partition's earlier run)
+     - +21.3
+     - 0
+     - +21.3
+     - not run
+     - 0
+     - 3,577
+     - 29.4%
+     - 27.9%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -590,8 +616,7 @@ partition at 63.1 mW and the top at 275.1 mW, but the partition's whole run
 fails its ``sdc`` check on the new shift budget of ``act_grant``, which commit
 ed30820 then allows. Its busy-activity runs, item breakdown and pictures
 ``023_*_final.png`` are in ``023_release_1_1.rst``. Its figures were not
-recorded in ``signoff.csv``, which keeps those of release 1.0 until release
-1.1 is built.
+recorded in ``signoff.csv``, which kept those of release 1.0 until run 025.
 Run 024 lays both levels out once more, from synthesis, on the RTL mends of
 the horizon-rule drop, the reclaim wait, the acceptance with a zero
 ``UOP_FAW_SHARE`` and the refresh timer's reset value, with the top's scan
@@ -599,3 +624,8 @@ chain of ``hclk`` flops, and runs the whole sign-off of each level. Its top
 bench measures the column rate, idle throughput, idle latency and mixed-trace
 fill with the refresh walk running. Record and pictures:
 ``024_mends_laid_out.rst`` and ``024_*_final.png``.
+Run 025 rebuilds run 024's layouts from an empty build folder at commit
+1004303, with every figure and both pictures unchanged, and runs the whole
+sign-off of both levels to the end, with ``--record``, so that
+``signoff.csv`` now holds main's figures, written by the sign-off command.
+Record: ``025_rebuild_and_signoff.rst``.
