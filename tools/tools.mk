@@ -379,3 +379,41 @@ mutant-proofs: $(KIT_STAMP)
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant-proofs: FAILED:$$failed" >&2; exit 1; fi; \
 	echo "mutant-proofs: all $(words $(MUTANT_NAMES)) patches ended as expected"
+
+# Idle throughput of the top bench's workload run over many random streams, outside CI
+# The bench is built once on the RTL; each run takes one bench seed, one counting
+# window and one share of micro-ops that move their bank to a new row.
+.PHONY: idle-study idle-runs
+IDLE_SEEDS ?= $(shell seq 1 32)
+IDLE_WINDOWS ?= 6000 20000 40000
+IDLE_MISSES ?= 0 2
+IDLE_JOBS ?= 12
+IDLE_DIR = build/idle_study
+IDLE_PLAN = $(IDLE_DIR)/plan.txt
+IDLE_NAMES = $(if $(wildcard $(IDLE_PLAN)),$(shell cut -d' ' -f1 $(IDLE_PLAN)))
+
+idle-study: $(KIT_STAMP)
+	@if ! command -v $(POPPY) > /dev/null; then echo "idle-study: the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+	@rm -rf $(IDLE_DIR)
+	@mkdir -p $(IDLE_DIR)
+	@python3 scripts/idle_study.py plan --seeds $(IDLE_SEEDS) --windows $(IDLE_WINDOWS) --misses $(IDLE_MISSES) > $(IDLE_PLAN)
+	@{ echo sim/fakeregfile_64x64.sv; grep -v '^//' rtl/files_top.f; grep -v '^//' model/files.f; grep -v '^//' tb/files_top.f; } > $(IDLE_DIR)/files.f
+	@echo "idle-study: building the top bench, log $(IDLE_DIR)/build.log"
+	@$(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(IDLE_DIR)/obj --top-module caracara_nmci_tb \
+	    -o bench -j $(IDLE_JOBS) -f $(IDLE_DIR)/files.f $(SIM_CELL_MODELS) > $(IDLE_DIR)/build.log 2>&1 \
+	    || { echo "idle-study: the bench did not build, see $(IDLE_DIR)/build.log" >&2; exit 1; }
+	@echo "idle-study: $$(wc -l < $(IDLE_PLAN)) runs, $(IDLE_JOBS) at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(IDLE_JOBS) idle-runs; \
+	echo "idle-study: simulated in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/idle_study.py summary --dir $(IDLE_DIR) --plan $(IDLE_PLAN) --out $(IDLE_DIR)/summary.txt \
+	    || { echo "idle-study: some runs failed, see $(IDLE_DIR)/summary.txt" >&2; exit 1; }
+
+idle-runs: $(addprefix $(IDLE_DIR)/,$(addsuffix .log,$(IDLE_NAMES)))
+
+# One run of the study, at the bench's clock period
+$(IDLE_DIR)/w%.log:
+	@plusargs=$$(grep "^w$* " $(IDLE_PLAN) | cut -d' ' -f2-); \
+	$(IDLE_DIR)/obj/bench +period_ns=0.909 $$plusargs > $@ 2>&1 || true; \
+	echo "idle-study: w$*: $$(grep -E '^FIGURE idle_uops_per_kcycle' $@ || echo 'no figure')"
