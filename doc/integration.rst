@@ -942,9 +942,12 @@ Open items
   refresh: with all 16 banks lent and the reset ``REFI``, the goal's stream
   gives 140 columns per 1000 cycles (run 024), for the same reason.
 * With the host idle and traffic spread at random over all 32
-  pseudo-channels, the block carries 3981 micro-ops per 1000 cycles once the
-  link FIFOs are full, against 4000 (run 024): a cycle in which a head waits
-  for a credit is lost for good.
+  pseudo-channels, the block carries 3952 to 3984 micro-ops per 1000 cycles
+  (median 3981) against 4000, over 64 random streams each counted for 40,000
+  cycles once the link FIFOs are full (run 026): a cycle in which a head waits
+  for a credit is lost for good, and a backlog that refreshes build in one
+  pseudo-channel's queue holds its links for thousands of cycles. Over a few
+  thousand cycles the rate can fall to 3800.
 * A micro-op that meets a pending refresh waits for it, so the idle latency
   to the first command reaches 31 cycles at the reset timing (run 024), and
   about 46 after a write to the refreshed bank, against 16 (section Compute

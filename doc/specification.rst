@@ -546,9 +546,14 @@ needs (``tCCDS`` = 2 between bank groups). With the host idle, four links at
 one word per cycle need only 0.125 per pseudo-channel when the traffic spreads
 over all 32. The crossbar takes at most one word a link a cycle, the links'
 own rate, so a cycle in which a head waits for a credit is lost for good once
-its link's FIFO is full: with uniform random traffic over all 32
-pseudo-channels the top bench measured 3981 micro-ops per 1000 cycles against
-the goal of 4000 (run 024).
+its link's FIFO is full. With uniform random traffic over all 32
+pseudo-channels, row hits and 30% writes, the block carries 3952 to 3984
+micro-ops per 1000 cycles (median 3981) against the goal of 4000, over 64
+random streams each counted for 40,000 cycles once the link FIFOs are full,
+half of them with 2% of micro-ops moving their bank to a new row (run 026).
+A shorter count is not a measure of the block: a backlog that refreshes build
+in one pseudo-channel's queue holds its links for thousands of cycles, and over
+6,000 cycles one stream gives as little as 3800.
 
 One column command every 2 cycles is the ``tCCDS`` ceiling, which the DRAM
 allows only while consecutive column commands go to different bank groups. The

@@ -205,8 +205,10 @@ Top level (``caracara_nmci``)
      - Host idle, reset timing. All 32 pseudo-channels are lent whole and
        take row hits with 30% writes from all four links at full rate, to
        uniform random pseudo-channels and banks. The FIFOs are filled first,
-       and the figure is counted over 6,000 cycles (``+workload_warm_up=N``,
-       ``+workload_window=N``). This run is also the power workload.
+       and the figure is counted over 40,000 cycles (``+workload_warm_up=N``,
+       ``+workload_window=N``; ``+workload_miss=N`` moves N% of micro-ops
+       to a new row). ``make idle-study`` runs it over many seeds. This run
+       is also the power workload.
      - scoreboard, no micro-op lost
      - ``idle_uops_per_kcycle``
    * - ``mixed``
@@ -577,8 +579,8 @@ Figures
      - Measurement
    * - ``idle_uops_per_kcycle``
      - ``workload``
-     - Link transfers per 1000 cycles over 1500 cycles, after 1000 cycles of
-       warm-up.
+     - Link transfers per 1000 cycles over 40,000 cycles, after the link
+       FIFOs are full and 1500 cycles of warm-up.
    * - ``pc_column_per_kcycle``
      - ``single_pc``
      - Micro-op column commands of pseudo-channel 9 per 1000 cycles over 1500
@@ -844,6 +846,62 @@ from the model's parameter wherever it sizes a load, so its runs need no
 change. Each log is ``build/sweep/Cn/RUN.log``, and the table
 ``build/sweep/summary.txt`` has one row for each count and run. The target
 fails when a run fails.
+
+Idle-throughput study
+---------------------
+
+The figure ``idle_uops_per_kcycle`` depends on the random stream: a backlog
+that refreshes build in one pseudo-channel's queue holds its links for
+thousands of cycles. ``make idle-study`` builds the top bench once on the RTL
+and runs ``test=workload`` for every seed in ``IDLE_SEEDS`` (1 to 32), every
+counting window in ``IDLE_WINDOWS`` (6,000, 20,000 and 40,000 cycles) and
+every share of new rows in ``IDLE_MISSES`` (0 and 2%), ``IDLE_JOBS`` (12) at
+a time. ``build/idle_study/summary.txt`` gives the lowest, median and highest
+figure of each window and share, and the target fails when a run has no
+passing verdict or no figure. Run 026 (about 20 minutes at 12 jobs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 16 16
+
+   * - Window, cycles
+     - New rows
+     - Lowest
+     - Median
+     - Highest
+   * - 6,000
+     - 0%
+     - 3812
+     - 3981
+     - 3985
+   * - 6,000
+     - 2%
+     - 3800
+     - 3979
+     - 3987
+   * - 20,000
+     - 0%
+     - 3931
+     - 3981
+     - 3985
+   * - 20,000
+     - 2%
+     - 3923
+     - 3980
+     - 3985
+   * - 40,000
+     - 0%
+     - 3956
+     - 3981
+     - 3984
+   * - 40,000
+     - 2%
+     - 3952
+     - 3980
+     - 3983
+
+The bench's own run counts over 40,000 cycles, where the spread over 32
+streams is within 0.8%; its seed gives 3980.
 
 .. list-table::
    :header-rows: 1
