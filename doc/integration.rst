@@ -900,31 +900,28 @@ a 10% derate, and are estimates.
 
 Main has moved on from release 1.0: its RTL carries the gated macro clocks,
 the mends of run 024 and the top's scan chain of ``hclk`` flops. Run 024 laid
-both levels out on it, and run 025 rebuilt the same layouts at commit
-1004303 and ran the whole sign-off of each level.
+both levels out on it, run 025 rebuilt the same layouts at commit 1004303 and
+signed off the partition, and run 026 ran the top's whole sign-off on them at
+commit c184c96, whose bench counts the idle throughput over 40,000 cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
 
    * - Level
-     - Whole run (run 025)
+     - Whole run
      - Figures
    * - ``nmci_partition``
-     - SIGNOFF PASS
+     - SIGNOFF PASS (run 025)
      - setup +11.5 ps, hold +21.7 ps, IR drop 0.160% against 0.8%, 63.2 mW,
        93,884 cells at synthesis
    * - ``caracara_nmci``
-     - SIGNOFF FAIL on ``levels`` alone; goals open
-     - setup +21.3 ps, hold +21.3 ps, IR drop 1.214% against 2.2%, 308.9 mW
+     - SIGNOFF OPEN (run 026), on the goals
+     - setup +21.3 ps, hold +21.3 ps, IR drop 1.517% against 2.2%, 323.6 mW
        with the four partitions
 
-The top's ``levels`` check took the partition's verdict when the top's run
-started, while the partition's report held a run that failed only on its
-record of figures. The partition's next run passed, and ``levels`` run alone
-then passes, but a whole run of the top that gives SIGNOFF OPEN is still to
-be made. Every other check of the top passes, and the goals check fails on
-the four goals listed below. Slack and IR drop are estimates, as above.
+Every check of the top passes but the goals check, which fails on the four
+goals listed below, each in ``signoff/pending``. Slack and IR drop are estimates, as above.
 Treat the views of run 024 as those of a block whose timing, power and layout
 checks pass but whose throughput, latency and fill goals are open (see Open
 items).

@@ -574,6 +574,19 @@ utilization is measured as the floorplan check measures it.
      - 3,577
      - 29.4%
      - 27.9%
+   * - 026 top
+     - 2026-12-24
+     - top
+     - synthesis of 1004303 (layouts of run 025), bench of c184c96
+     - routed, whole sign-off, SIGNOFF OPEN (goals)
+     - +21.3
+     - 0
+     - +21.3
+     - not run
+     - 0
+     - 3,577
+     - 29.4%
+     - 27.9%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -629,3 +642,7 @@ Run 025 rebuilds run 024's layouts from an empty build folder at commit
 sign-off of both levels to the end, with ``--record``, so that
 ``signoff.csv`` now holds main's figures, written by the sign-off command.
 Record: ``025_rebuild_and_signoff.rst``.
+Run 026 measures the idle throughput over 64 random streams (``make
+idle-study``), moves the top bench's count to 40,000 cycles, and runs the
+top's whole sign-off on run 025's layouts to SIGNOFF OPEN, with ``--record``.
+Record: ``026_idle_study_and_top_signoff.rst``.

@@ -1,8 +1,8 @@
 name,figure,value
-caracara_nmci,bench_cycles,11288
+caracara_nmci,bench_cycles,45328
 caracara_nmci,bench_host_latency_cycles,12
 caracara_nmci,bench_idle_pc_latency_cycles,31
-caracara_nmci,bench_idle_uops_per_kcycle,3981
+caracara_nmci,bench_idle_uops_per_kcycle,3980
 caracara_nmci,bench_mixed_fill_pct,21
 caracara_nmci,bench_pc_column_per_kcycle,140
 caracara_nmci,bench_pc_column_random_group_per_kcycle,198
@@ -15,7 +15,7 @@ caracara_nmci,hold_slack_ns,0.021262
 caracara_nmci,max_delays_ns,6.727
 caracara_nmci,multicycles,19
 caracara_nmci,period_ns,0.909
-caracara_nmci,power_mw,308.938
+caracara_nmci,power_mw,323.571
 caracara_nmci,setup_slack_ns,0.021278
 caracara_nmci,synth_cells,14793
 caracara_nmci,timed_endpoints,18750
