@@ -858,50 +858,10 @@ counting window in ``IDLE_WINDOWS`` (6,000, 20,000 and 40,000 cycles) and
 every share of new rows in ``IDLE_MISSES`` (0 and 2%), ``IDLE_JOBS`` (12) at
 a time. ``build/idle_study/summary.txt`` gives the lowest, median and highest
 figure of each window and share, and the target fails when a run has no
-passing verdict or no figure. Run 026 (about 20 minutes at 12 jobs):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 16 16 16
-
-   * - Window, cycles
-     - New rows
-     - Lowest
-     - Median
-     - Highest
-   * - 6,000
-     - 0%
-     - 3812
-     - 3981
-     - 3985
-   * - 6,000
-     - 2%
-     - 3800
-     - 3979
-     - 3987
-   * - 20,000
-     - 0%
-     - 3931
-     - 3981
-     - 3985
-   * - 20,000
-     - 2%
-     - 3923
-     - 3980
-     - 3985
-   * - 40,000
-     - 0%
-     - 3956
-     - 3981
-     - 3984
-   * - 40,000
-     - 2%
-     - 3952
-     - 3980
-     - 3983
-
-The bench's own run counts over 40,000 cycles, where the spread over 32
-streams is within 0.8%; its seed gives 3980.
+passing verdict or no figure; the whole study takes about 20 minutes at 12
+jobs. The bench's own run counts over 40,000 cycles, over which the figure of
+one stream settles to within 0.8% of the others (run 026); the range that the study
+gives is the one the specification's Latency and throughput section states.
 
 .. list-table::
    :header-rows: 1
