@@ -417,3 +417,61 @@ $(IDLE_DIR)/w%.log:
 	@plusargs=$$(grep "^w$* " $(IDLE_PLAN) | cut -d' ' -f2-); \
 	$(IDLE_DIR)/obj/bench +period_ns=0.909 $$plusargs > $@ 2>&1 || true; \
 	echo "idle-study: w$*: $$(grep -E '^FIGURE idle_uops_per_kcycle' $@ || echo 'no figure')"
+
+# Mixed-trace fill of the top bench at many start cycles, outside CI
+# For each CANDIDATES count the bench is built once, on a copy of rtl/ and
+# model/ under build/mixed_study/C<n>/ in which the default of every CANDIDATES
+# parameter is changed. Each run plays the trace once with its cycle 0 in one
+# cycle F+start: MIXED_NUMBER starts MIXED_STRIDE apart from MIXED_FIRST, and
+# every MIXED_REPEAT-th of them again one walk of the refresh pointer later.
+.PHONY: mixed-study mixed-runs
+MIXED_CANDIDATES ?= 3 9
+MIXED_FIRST ?= 923
+MIXED_NUMBER ?= 4096
+MIXED_STRIDE ?= 1
+MIXED_REPEAT ?= 64
+MIXED_JOBS ?= 14
+MIXED_DIR = build/mixed_study
+MIXED_PLAN = $(MIXED_DIR)/plan.txt
+MIXED_NAMES = $(if $(wildcard $(MIXED_PLAN)),$(shell cut -d' ' -f1 $(MIXED_PLAN)))
+
+mixed-study: $(KIT_STAMP)
+	@if ! command -v $(POPPY) > /dev/null; then echo "mixed-study: the simulator $(POPPY) is not on PATH" >&2; exit 1; fi
+	@rm -rf $(MIXED_DIR)
+	@mkdir -p $(MIXED_DIR)
+	@python3 scripts/mixed_study.py plan --candidates $(MIXED_CANDIDATES) --first $(MIXED_FIRST) \
+	    --number $(MIXED_NUMBER) --stride $(MIXED_STRIDE) --repeat $(MIXED_REPEAT) > $(MIXED_PLAN)
+	@for value in $(MIXED_CANDIDATES); do \
+	    copy=$(MIXED_DIR)/C$$value; \
+	    mkdir -p $$copy; \
+	    cp -r rtl model $$copy/; \
+	    sed -i -E "s/(parameter int CANDIDATES +=) [0-9]+/\1 $$value/" $$copy/rtl/*.sv $$copy/model/*.sv; \
+	    for file in rtl/nmci_partition.sv model/nmci_model_top.sv model/nmci_model_partition.sv; do \
+	        if ! grep -Eq "parameter int CANDIDATES += $$value\b" $$copy/$$file; then \
+	            echo "mixed-study: $$file declares no CANDIDATES default to change" >&2; exit 1; fi; \
+	    done; \
+	    { echo sim/fakeregfile_64x64.sv; \
+	      grep -v '^//' rtl/files_top.f | sed "s#^#$$copy/#"; \
+	      grep -v '^//' model/files.f | sed "s#^#$$copy/#"; \
+	      grep -v '^//' tb/files_top.f; } > $$copy/files.f; \
+	    echo "mixed-study: building the top bench at CANDIDATES $$value, log $$copy/build.log"; \
+	    $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $$copy/obj --top-module caracara_nmci_tb \
+	        -o bench -j $(MIXED_JOBS) -f $$copy/files.f $(SIM_CELL_MODELS) > $$copy/build.log 2>&1 \
+	        || { echo "mixed-study: the bench did not build, see $$copy/build.log" >&2; exit 1; }; \
+	done
+	@echo "mixed-study: $$(wc -l < $(MIXED_PLAN)) runs, $(MIXED_JOBS) at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(MIXED_JOBS) mixed-runs; \
+	echo "mixed-study: simulated in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/mixed_study.py summary --dir $(MIXED_DIR) --plan $(MIXED_PLAN) --out $(MIXED_DIR)/summary.txt \
+	    --table $(MIXED_DIR)/fills.tsv || { echo "mixed-study: some runs failed, see $(MIXED_DIR)/summary.txt" >&2; exit 1; }
+
+mixed-runs: $(addprefix $(MIXED_DIR)/,$(addsuffix .log,$(MIXED_NAMES)))
+
+# One run of the study, c<n>_s<start>.log, at the bench's clock period
+$(MIXED_DIR)/c%.log:
+	@value=$(firstword $(subst _s, ,$*)); \
+	plusargs=$$(grep "^c$* " $(MIXED_PLAN) | cut -d' ' -f2-); \
+	$(MIXED_DIR)/C$$value/obj/bench +period_ns=0.909 $$plusargs > $@ 2>&1 || true; \
+	echo "mixed-study: c$*: $$(grep -E '^bench: mixed start .* window' $@ || echo 'no fill')"
