@@ -903,6 +903,11 @@ the mends of run 024 and the top's scan chain of ``hclk`` flops. Run 024 laid
 both levels out on it, run 025 rebuilt the same layouts at commit 1004303 and
 signed off the partition, and run 026 ran the top's whole sign-off on them at
 commit c184c96, whose bench counts the idle throughput over 40,000 cycles.
+Run 027 moved the start of the top bench's mixed trace to the worst of one
+refresh walk (commit 520d2f9) and ran again the top's checks that read the
+bench: bench, coverage, gate-level runs, mutants and power pass with the
+figures of run 026 but the fill, and the goals stay open on the same four
+goals.
 
 .. list-table::
    :header-rows: 1
@@ -929,12 +934,13 @@ items).
 Open items
 ----------
 
-* The mixed-trace fill depends on where the trace meets the refresh walk: it
-  is 21.5% to 43.7% over 16 phases of the walk (mean 32.4%, run 024),
-  against its goal of 50%, and the goal is listed at the worst phase. Micro-ops
-  for a bank that the walk keeps from ``ACT`` for ``tRFC`` hold the window in
-  age order, and about half the other free column slots are lost to
-  read/write turnaround, most of them after host columns (run 016).
+* The mixed-trace fill depends on where the trace meets the refresh walk: over
+  every start of the trace in one walk it is 18.7% to 44.6% (median 31.8%) at
+  ``CANDIDATES`` = 3 and 40.9% to 53.2% at 9 (run 027), against its goal of
+  50%, and the goal is listed at the worst start, F+2069. Micro-ops for a
+  bank that the walk keeps from ``ACT`` for ``tRFC`` hold the window in age
+  order, and about half the other free column slots are lost to read/write
+  turnaround, most of them after host columns (run 016).
 * One column every 2 cycles on one pseudo-channel is reached only without
   refresh: with all 16 banks lent and the reset ``REFI``, the goal's stream
   gives 140 columns per 1000 cycles (run 024), for the same reason.

@@ -571,6 +571,17 @@ nothing until ``tRFC`` ends. With all 16 banks lent and the reset timing, the
 goal's stream gives 140 column commands per 1000 cycles at ``CANDIDATES`` = 3
 and 468 at 9 (run 024), against 500 with ``REFI`` at 65535.
 
+The walk also sets the share of free column slots that micro-ops fill on the
+reference mixed trace, since the trace does not fix where in the walk its
+cycle 0 falls. Over every start of the trace in one walk of the pointer, at
+the reset timing, micro-ops fill 18.7% to 44.6% of the column slots that the
+host leaves free at ``CANDIDATES`` = 3 (median 31.8%), and 40.9% to 53.2% at
+9 (median 47.4%), against the goal of 50% (run 027). The fill is lowest with
+the trace starting while the pointer is at banks 6 to 8, where micro-ops for
+the refreshed bank hold the window in age order until ``tRFC`` ends; beside
+the walk, read/write turnaround costs about half the other free slots (run
+016).
+
 Size
 ----
 

@@ -213,10 +213,11 @@ Top level (``caracara_nmci``)
      - ``idle_uops_per_kcycle``
    * - ``mixed``
      - The reference mixed trace, played from ``tests/cases/mixed_trace.hex``,
-       starting at phase 6 of the refresh walk, the worst of 16 phases one
-       ``REFI`` apart. ``+mixed_phases`` plays all 16 with a ``ck`` reset
-       between them and prints each fill, their range and the worst;
-       ``+mixed_phase=N`` plays one.
+       with trace cycle 0 in cycle F+2069, the start of the lowest fill over
+       every cycle of one walk of the refresh pointer (``make mixed-study``).
+       ``+mixed_start=N`` starts it in F+N; ``+mixed_phases`` plays 16
+       starts one ``REFI`` apart from there, with a ``ck`` reset between
+       them, and prints each fill, their range and the worst.
      - DRAM rules, scoreboard
      - ``mixed_fill_pct``
    * - ``single_pc``
@@ -847,22 +848,6 @@ change. Each log is ``build/sweep/Cn/RUN.log``, and the table
 ``build/sweep/summary.txt`` has one row for each count and run. The target
 fails when a run fails.
 
-Idle-throughput study
----------------------
-
-The figure ``idle_uops_per_kcycle`` depends on the random stream: a backlog
-that refreshes build in one pseudo-channel's queue holds its links for
-thousands of cycles. ``make idle-study`` builds the top bench once on the RTL
-and runs ``test=workload`` for every seed in ``IDLE_SEEDS`` (1 to 32), every
-counting window in ``IDLE_WINDOWS`` (6,000, 20,000 and 40,000 cycles) and
-every share of new rows in ``IDLE_MISSES`` (0 and 2%), ``IDLE_JOBS`` (12) at
-a time. ``build/idle_study/summary.txt`` gives the lowest, median and highest
-figure of each window and share, and the target fails when a run has no
-passing verdict or no figure; the whole study takes about 20 minutes at 12
-jobs. The bench's own run counts over 40,000 cycles, over which the figure of
-one stream settles to within 0.8% of the others (run 026); the range that the study
-gives is the one the specification's Latency and throughput section states.
-
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -901,6 +886,45 @@ gives is the one the specification's Latency and throughput section states.
    * - ``SIM_SEED``
      - 1
      - The simulator's seed
+
+Idle-throughput study
+---------------------
+
+The figure ``idle_uops_per_kcycle`` depends on the random stream: a backlog
+that refreshes build in one pseudo-channel's queue holds its links for
+thousands of cycles. ``make idle-study`` builds the top bench once on the RTL
+and runs ``test=workload`` for every seed in ``IDLE_SEEDS`` (1 to 32), every
+counting window in ``IDLE_WINDOWS`` (6,000, 20,000 and 40,000 cycles) and
+every share of new rows in ``IDLE_MISSES`` (0 and 2%), ``IDLE_JOBS`` (12) at
+a time. ``build/idle_study/summary.txt`` gives the lowest, median and highest
+figure of each window and share, and the target fails when a run has no
+passing verdict or no figure; the whole study takes about 20 minutes at 12
+jobs. The bench's own run counts over 40,000 cycles, over which the figure of
+one stream settles to within 0.8% of the others (run 026); the range that the study
+gives is the one the specification's Latency and throughput section states.
+
+Mixed-trace fill study
+----------------------
+
+The figure ``mixed_fill_pct`` depends on where the trace meets the refresh
+walk: on which bank the pointer is at and on how far into ``REFI`` the trace
+starts. ``make mixed-study`` builds the top bench once for each count in
+``MIXED_CANDIDATES`` (3 and 9), on a copy of ``rtl/`` and ``model/`` as
+``make bench-sweep`` does, and plays ``test=mixed`` with trace cycle 0 in
+cycle F+start for ``MIXED_NUMBER`` starts ``MIXED_STRIDE`` apart from
+``MIXED_FIRST`` (4096 from F+923 by default, every cycle of one walk), and
+every ``MIXED_REPEAT``-th start (64) again one walk later, ``MIXED_JOBS``
+(14) at a time. ``scripts/mixed_study.py`` writes
+``build/mixed_study/summary.txt``: for each count the lowest, median and
+highest fill, the lowest starts, the worst at each bank of the walk and in
+each quarter of ``REFI``, and whether each repeated start gives the same
+slots as one walk earlier; ``build/mixed_study/fills.tsv`` has a row for each
+run. The target fails when a run has no passing verdict or no fill line for
+its own start. The whole study takes about two hours and 15 minutes at 14
+jobs (run 027). The bench's ``mixed`` run starts the trace in F+2069, the
+start with the lowest fill at ``CANDIDATES`` = 3, and the range that the
+study gives is the one the specification's Latency and throughput section
+states.
 
 Mutants and coverage
 --------------------
