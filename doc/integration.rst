@@ -906,8 +906,7 @@ commit c184c96, whose bench counts the idle throughput over 40,000 cycles.
 Run 027 moved the start of the top bench's mixed trace to the worst of one
 refresh walk (commit 520d2f9) and ran again the top's checks that read the
 bench: bench, coverage, gate-level runs, mutants and power pass with the
-figures of run 026 but the fill, and the goals stay open on the same four
-goals.
+figures of run 026 but the fill, and goals is open on the same four goals.
 
 .. list-table::
    :header-rows: 1

@@ -587,6 +587,19 @@ utilization is measured as the floorplan check measures it.
      - 3,577
      - 29.4%
      - 27.9%
+   * - 027 top
+     - 2026-12-24
+     - top
+     - synthesis of 1004303 (layouts of run 025), bench of 520d2f9
+     - bench checks only (goals open; whole run not repeated)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,577
+     - 29.4%
+     - 27.9%
 
 The pictures of both levels after placement are ``nmci_partition_place.png``
 and ``caracara_nmci_place.png`` (run 006), and after routing
@@ -646,3 +659,8 @@ Run 026 measures the idle throughput over 64 random streams (``make
 idle-study``), moves the top bench's count to 40,000 cycles, and runs the
 top's whole sign-off on run 025's layouts to SIGNOFF OPEN, with ``--record``.
 Record: ``026_idle_study_and_top_signoff.rst``.
+Run 027 measures the mixed-trace fill with the trace starting in every cycle
+of one walk of the refresh pointer at ``CANDIDATES`` 3 and 9 (``make
+mixed-study``), starts the top bench's ``mixed`` run at the worst of them,
+and runs again the top's sign-off checks that read the bench, with
+``--record``. Record: ``027_mixed_fill_study.rst``.

@@ -3,7 +3,7 @@ caracara_nmci,bench_cycles,45328
 caracara_nmci,bench_host_latency_cycles,12
 caracara_nmci,bench_idle_pc_latency_cycles,31
 caracara_nmci,bench_idle_uops_per_kcycle,3980
-caracara_nmci,bench_mixed_fill_pct,21
+caracara_nmci,bench_mixed_fill_pct,18
 caracara_nmci,bench_pc_column_per_kcycle,140
 caracara_nmci,bench_pc_column_random_group_per_kcycle,198
 caracara_nmci,cell_area_um2,3478.42
